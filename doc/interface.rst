@@ -351,9 +351,11 @@ The sustained workload measures translations per 1,000 cycles with
   its own 128 pages, at VPN ``128 * s``. Stream ``s`` of the second group
   covers two pages at VPN ``1536 + 2 * (s - 10)``. A pass is two
   descriptors a stream, 128 elements.
-* A warm-up pass fills the IOTLB, and the measurement covers four further
-  passes over the same pages, from the acceptance of their first descriptor to
-  the transfer of their last translation.
+* A warm-up pass fills the IOTLB and is drained, every one of its
+  translations transferred, before the measurement starts, so the measured
+  traffic is hit-only. The measurement covers four further passes over the
+  same pages, from the acceptance of their first descriptor to the transfer
+  of their last translation.
 
 Every stream gives the same number of elements, and 1,292 of each 2,048 (63%)
 start a page of their own. The pages fit the IOTLB with at most two in a set. The figure must be at
