@@ -1,0 +1,134 @@
+# ============================================================================
+# Makefile: build and checks of the tbu block
+# ============================================================================
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+DESIGN   := tbu
+SYNTH    := build/synth
+FLOW     := build/flow
+EQUIV    := build/flow/equivalence
+
+RTL      ?= rtl/tbu_pkg.sv $(filter-out rtl/tbu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC      := constraints/$(DESIGN).sdc
+SETTINGS := flow/settings.tcl flow/libraries.tcl tools/tools.mk
+
+EQUIVALENCE_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place ci-flow equivalence early check-floorplan FORCE
+
+synth:     $(SYNTH)/$(DESIGN).v
+floorplan: $(FLOW)/floorplan/$(DESIGN).odb
+place:     $(FLOW)/place/$(DESIGN).odb
+
+# ============================================================================
+# Stamps
+# ============================================================================
+
+# A step reruns when the content of its inputs changes, not their dates. Its
+# stamp holds their checksums and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(SYNTH)/inputs.sha256: $(RTL) $(SDC) tools/synth.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(SYNTH)/$(DESIGN).v: $(SYNTH)/inputs.sha256
+	rm -rf $(SYNTH)/stages
+	$(call synthesize,$(SYNTH),$(SDC),$(RTL))
+
+# ============================================================================
+# Layout through placement
+# ============================================================================
+
+$(FLOW)/floorplan/inputs.sha256: $(SYNTH)/$(DESIGN).v $(SDC) flow/floorplan.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW)/floorplan/$(DESIGN).odb: $(FLOW)/floorplan/inputs.sha256
+	$(call layout,$(@D),flow/floorplan.tcl)
+
+$(FLOW)/scan/inputs.sha256: $(FLOW)/floorplan/$(DESIGN).odb flow/scan.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW)/scan/$(DESIGN).odb: $(FLOW)/scan/inputs.sha256
+	$(call layout,$(@D),flow/scan.tcl)
+
+$(FLOW)/tapcell/inputs.sha256: $(FLOW)/scan/$(DESIGN).odb flow/tapcell.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW)/tapcell/$(DESIGN).odb: $(FLOW)/tapcell/inputs.sha256
+	$(call layout,$(@D),flow/tapcell.tcl)
+
+$(FLOW)/pdn/inputs.sha256: $(FLOW)/tapcell/$(DESIGN).odb flow/pdn.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW)/pdn/$(DESIGN).odb: $(FLOW)/pdn/inputs.sha256
+	$(call layout,$(@D),flow/pdn.tcl)
+
+$(FLOW)/place/inputs.sha256: $(FLOW)/pdn/$(DESIGN).odb $(SDC) flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW)/place/$(DESIGN).odb: $(FLOW)/place/inputs.sha256
+	$(call layout,$(@D),flow/place.tcl)
+
+$(FLOW)/place/$(DESIGN).def $(FLOW)/place/$(DESIGN).v $(FLOW)/place/$(DESIGN).functional.v: $(FLOW)/place/$(DESIGN).odb
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Unconstrained endpoints, illegal macros and open supplies fail the checks
+# script; a constraint that matches nothing fails here.
+$(FLOW)/checks/inputs.sha256: $(FLOW)/place/$(DESIGN).odb $(SDC) flow/checks.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW)/checks/pass: $(FLOW)/checks/inputs.sha256
+	$(call layout,$(@D),flow/checks.tcl)
+	@if $(call unmatched_constraints,$(@D)/checks.log); then echo "checks: a constraint matches nothing"; exit 1; fi
+	touch $@
+
+ci-flow: $(FLOW)/checks/pass
+
+# The check must refuse a layout with one macro turned, then pass this one
+CHECK_FLOORPLAN = CHECK_FLOORPLAN_DEF=$(FLOW)/floorplan/$(DESIGN).def CHECK_PLACED_DEF=$(1) \
+  openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(2) 2>&1
+
+check-floorplan: $(FLOW)/place/$(DESIGN).def $(FLOW)/floorplan/$(DESIGN).def
+	mkdir -p $(FLOW)/check_floorplan
+	sed -f tests/cases/macro_turned.sed $< > $(FLOW)/check_floorplan/macro_turned.def
+	! $(call CHECK_FLOORPLAN,$(FLOW)/check_floorplan/macro_turned.def,$(FLOW)/check_floorplan/macro_turned.log)
+	grep "^FAIL  orientation" $(FLOW)/check_floorplan/macro_turned.log
+	$(call CHECK_FLOORPLAN,$<,$(FLOW)/check_floorplan/check_floorplan.log) || (grep -v "^pass" $(FLOW)/check_floorplan/check_floorplan.log; exit 1)
+	grep -v "^pass" $(FLOW)/check_floorplan/check_floorplan.log | grep -v "INFO ODB"
+
+early: $(FLOW)/place/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --early $<
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+$(EQUIV)/inputs.sha256: $(RTL) $(FLOW)/place/$(DESIGN).functional.v $(SYNTH)/$(DESIGN).v tools/tools.mk FORCE
+	$(stamp)
+
+$(EQUIV)/pass: $(EQUIV)/inputs.sha256
+	rm -rf $(EQUIV)/in
+	mkdir -p $(EQUIV)/in
+	$(call reference,$(EQUIV)/in/reference.v,$(RTL))
+	cp $(FLOW)/place/$(DESIGN).functional.v $(EQUIV)/in/netlist.v
+	cp -r $(SYNTH)/stages $(EQUIV)/in/stages
+	$(file > $(EQUIV)/job.yaml,$(equivalence_job))
+	$(call equivalence,$(EQUIV))
+	touch $@
+
+equivalence: $(EQUIV)/pass

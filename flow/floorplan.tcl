@@ -1,0 +1,276 @@
+# ============================================================================
+# floorplan.tcl: outline, macro rows and pins of the tbu block
+# ============================================================================
+
+source flow/settings.tcl
+set stage floorplan
+file mkdir $build/$stage
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+source flow/libraries.tcl
+read_verilog build/synth/$design.v
+link_design $design
+read_sdc constraints/$design.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} {
+    set site_width [microns [$found getWidth]]
+    set row_height [microns [$found getHeight]]
+  }
+}
+
+# ---- Macros by kind ----------------------------------------------------------
+
+set macros [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name   [string map {\\ {}} [$inst getName]]
+  foreach {kind kind_master pattern} $macro_kinds {
+    set index [lassign [regexp -inline $pattern $name] whole]
+    if {$master eq $kind_master && $whole ne ""} {
+      if {[dict exists $macros $kind $index]} {
+        error "two $kind macros with index {$index}: $name"
+      }
+      dict set macros $kind $index $inst
+    }
+  }
+}
+
+set placed 0
+foreach row [list $north_row $south_row] {
+  foreach group $row {
+    if {$group ne "open"} {
+      incr placed [expr {[llength $group] / 2}]
+    }
+  }
+}
+set found 0
+dict for {kind members} $macros {
+  incr found [dict size $members]
+}
+set blocks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr blocks
+  }
+}
+if {$found != $placed || $blocks != $placed} {
+  error "the rows name $placed macros, the kinds find $found and the netlist holds $blocks"
+}
+
+proc group_width {group} {
+  global macros channel dbu
+  set width 0.0
+  foreach {kind index} $group {
+    set inst [dict get $macros $kind $index]
+    set width [expr {$width + [microns [[$inst getMaster] getWidth]]}]
+  }
+  expr {$width + $channel * ([llength $group] / 2 - 1)}
+}
+
+proc row_width {row} {
+  global halo channel
+  set width $channel
+  set groups 0
+  foreach group $row {
+    if {$group ne "open"} {
+      set width [expr {$width + [group_width $group]}]
+      incr groups
+    }
+  }
+  expr {$width + 2 * $halo * ($groups - 2)}
+}
+
+# ---- Size --------------------------------------------------------------------
+
+# Core at the target utilization and aspect ratio, on the site and row grid,
+# and no narrower than the longer macro row
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set width     [expr {sqrt($core_area * $aspect)}]
+set least     [expr {max([row_width $north_row], [row_width $south_row])}]
+if {$width < $least} {
+  puts "floorplan: the macro rows need $least um, wider than the $width um that utilization gives"
+  set width $least
+}
+set width  [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {ceil($width / $aspect / $row_height) * $row_height}]
+
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_margin + $width}]
+set core_ury [expr {$core_margin + $height}]
+set die_urx  [expr {$core_urx + $core_margin}]
+set die_ury  [expr {$core_ury + $core_margin}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_urx $die_ury] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury] \
+  -site      $site
+make_tracks
+
+# ============================================================================
+# Macro rows
+# ============================================================================
+
+proc place_group {group x north} {
+  global macros channel halo core_lly core_ury dbu macro_pin_layer
+  set orients [expr {[llength $group] == 4 ? {MY R0} : {R0}}]
+  foreach {kind index} $group orient $orients {
+    set inst   [dict get $macros $kind $index]
+    set master [$inst getMaster]
+    set y      [expr {$north ? $core_ury - [microns [$master getHeight]] : $core_lly}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+
+    # Placement puts the pins on tracks, which can push a macro past the
+    # core edge by part of a pitch: step it back by a whole pitch
+    $inst setPlacementStatus PLACED
+    set box   [$inst getBBox]
+    set pitch [[[[ord::get_db] getTech] findLayer $macro_pin_layer] getPitch]
+    if {[$box yMax] > round($core_ury * $dbu)} {
+      $inst setLocation [$box xMin] [expr {[$box yMin] - $pitch}]
+    } elseif {[$box yMin] < round($core_lly * $dbu)} {
+      $inst setLocation [$box xMin] [expr {[$box yMin] + $pitch}]
+    }
+    $inst setPlacementStatus FIRM
+    set margin [expr {round($halo * $dbu)}]
+    odb::dbBox_create $inst $margin $margin $margin $margin
+    set x [expr {$x + [microns [$master getWidth]] + $channel}]
+  }
+}
+
+proc place_row {row north} {
+  global halo channel core_llx core_urx
+  set open  [lsearch $row open]
+  set west  [lrange $row 0 [expr {$open - 1}]]
+  set east  [lrange $row [expr {$open + 1}] end]
+
+  set x $core_llx
+  foreach group $west {
+    place_group $group $x $north
+    set x [expr {$x + [group_width $group] + 2 * $halo}]
+  }
+  set west_end [expr {$x - 2 * $halo}]
+
+  set east_width [expr {-2 * $halo}]
+  foreach group $east {
+    set east_width [expr {$east_width + [group_width $group] + 2 * $halo}]
+  }
+  set x [expr {$core_urx - $east_width}]
+  set east_start $x
+  foreach group $east {
+    place_group $group $x $north
+    set x [expr {$x + [group_width $group] + 2 * $halo}]
+  }
+  set open [expr {$east_start - $west_end}]
+  if {$open < $channel} {
+    error "the open channel of a macro row is $open um, under $channel um"
+  }
+  return $open
+}
+
+set north_open [place_row $north_row 1]
+set south_open [place_row $south_row 0]
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Edges beside the macro rows stay free of pins, so pin wires start in the band
+proc band {edge} {
+  global block core_llx core_urx core_lly core_ury halo
+  set low  $core_lly
+  set high $core_ury
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set left  [microns [$box xMin]]
+    set right [microns [$box xMax]]
+    if {($edge eq "left" && $left - $core_llx < $halo) || ($edge eq "right" && $core_urx - $right < $halo)} {
+      set bottom [microns [$box yMin]]
+      set top    [microns [$box yMax]]
+      if {$bottom + $top < $core_lly + $core_ury} {
+        set low [expr {max($low, $top + $halo)}]
+      } else {
+        set high [expr {min($high, $bottom - $halo)}]
+      }
+    }
+  }
+  return "$low-$high"
+}
+
+set bottom_pins {}
+dict for {edge patterns} $pin_sides {
+  set names [lmap port [get_ports $patterns] { get_full_name $port }]
+  if {$edge eq "bottom"} {
+    set bottom_pins $names
+    continue
+  }
+  set range [expr {$edge in {left right} ? [band $edge] : "*"}]
+  set_io_pin_constraint -pin_names $names -region $edge:$range
+}
+
+# Scan ports in chain order along the south edge, the clock at its middle
+set scan_count [llength [get_ports scan_in*]]
+set pitch      [expr {$width / $scan_count}]
+for {set chain 0} {$chain < $scan_count} {incr chain} {
+  set x [expr {$core_llx + ($chain + 0.25) * $pitch}]
+  place_pin -pin_name scan_in\[$chain\]  -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+  set x [expr {$core_llx + ($chain + 0.75) * $pitch}]
+  place_pin -pin_name scan_out\[$chain\] -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+}
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_urx / 2}] 0] -force_to_die_boundary
+
+set free_bottom {}
+foreach name $bottom_pins {
+  if {$name ne "clk" && ![string match scan_in* $name] && ![string match scan_out* $name]} {
+    lappend free_bottom $name
+  }
+}
+set_io_pin_constraint -pin_names $free_bottom -region bottom:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set report [open $build/$stage/$design.rpt w]
+puts $report [format "%-22s %10.3f x %.3f um" "die"  $die_urx $die_ury]
+puts $report [format "%-22s %10.3f x %.3f um" "core" $width $height]
+puts $report [format "%-22s %10.1f um2" "cell area"  $cell_area]
+puts $report [format "%-22s %10.1f um2" "macro area" $macro_area]
+puts $report [format "%-22s %10.1f %%" "utilization" [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+puts $report [format "%-22s %10.2f um" "north open channel" $north_open]
+puts $report [format "%-22s %10.2f um" "south open channel" $south_open]
+close $report
+
+write_db $build/$stage/$design.odb
+write_def $build/$stage/$design.def

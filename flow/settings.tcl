@@ -1,0 +1,154 @@
+# ============================================================================
+# settings.tcl: kit files and flow settings by stage
+# ============================================================================
+
+set design  tbu
+set threads 8
+set build   build/flow
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+
+set flavours {RVT LVT SLVT}
+
+proc kit_libs {corner} {
+  global lib_dir flavours
+  set libs {}
+  foreach vt $flavours {
+    lappend libs {*}[lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${corner}_nldm_*.lib.gz]]
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+
+set macro_masters {fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46}
+set macro_libs    [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+set macro_lefs    [lmap master $macro_masters { string cat $platform/lef/$master.lef }]
+
+set slow_libs [concat [kit_libs SS] $macro_libs]
+
+set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+
+set site      asap7sc7p5t
+set tap_cell  TAPCELL_ASAP7_75t_R
+
+# ============================================================================
+# Cells
+# ============================================================================
+
+# Fractional drive strengths crowd the pins and slow routing.
+# DFFHQx4, DFFLQx4 and the set-reset flop have no scan twin to swap to.
+# FAx1 is slow at the slow corner; adders build faster from plain gates.
+set dont_use {
+  *x1p*_ASAP7*  *xp*_ASAP7*
+  FAx1_ASAP7*
+  DFFHQx4_ASAP7*  DFFLQx4_ASAP7*  DFFASRHQNx1_ASAP7*
+  SDF*  ICG*
+}
+
+# Scan flops have only QN, as do the plain flops they replace
+set scan_swap {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set utilization 0.52
+set aspect      1.6
+set core_margin 1.08
+set halo        2.0
+set channel     14.0
+
+# Supply and signal pins of every macro lie on M4
+set macro_pin_layer M4
+
+# Macro kinds by master and instance name; the numbers in the pattern give
+# the kind's index, such as {0 1} for bank 0 way 1
+set macro_kinds {
+  meta    fakeregfile_64x64  {\.g_meta\[(\d+)\]\.u_meta\.u_macro$}
+  way     fakeram_256x64     {^g_bank\[(\d+)\]\.u_tlb_bank\.g_way\[(\d+)\]\.u_way\.u_macro$}
+  walk    fakeram_256x64     {\.g_walk_way\[(\d+)\]\.u_walk_way\.u_macro$}
+  results fakeregfile_64x64  {\.g_results\[(\d+)\]\.u_results\.u_macro$}
+  queue   fakeregfile_32x46  {^u_pri\.u_queue\.u_macro$}
+}
+
+# Macro rows, west to east. A group of two is a facing pair across a channel,
+# the first mirrored so that its pins face the second. The groups before the
+# word "open" are packed from the west edge, those after it from the east
+# edge, and the open channel between them must be at least the channel width.
+set north_row {
+  {meta 0 meta 1}
+  {way {0 0} way {0 1}}
+  {way {1 0} way {1 1}}
+  {walk 0 walk 1}
+  open
+  {queue {}}
+}
+set south_row {
+  {meta 2 meta 3}
+  {way {2 0} way {2 1}}
+  {way {3 0} way {3 1}}
+  open
+  {results 0 results 1}
+  {results 2 results 3}
+}
+
+# Pins by edge; the clock sits at the middle of the south edge
+set pin_sides {
+  left   {desc_*}
+  right  {out_* axi_*}
+  top    {ptw_* pri_*}
+  bottom {clk rst_n scan_*}
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+
+# ============================================================================
+# Taps and power grid
+# ============================================================================
+
+# Tap spacing, well inside the kit's reach of 30 um from any cell
+set tap_distance 25.0
+
+# Layer, width, pitch and offset of each set of straps, in um. M8 and M9
+# carry power only and are dense and wide, because the macros alone draw
+# 76 mW.
+set core_straps {
+  M5  0.120  10.800  2.700
+  M6  0.288  10.800  2.700
+  M7  0.544  10.800  5.400
+  M8  1.600   5.200  1.000
+  M9  1.600   5.200  1.000
+}
+set macro_straps {
+  M5  0.120   3.600  1.000
+}
+
+# Cut pitches where the default via arrays break the spacing rules
+set cut_pitch {
+  {M6 M7} {0.34 0.08}
+  {M8 M9} 0.114
+}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density 0.60
+
+# Repair may size scan flops and clock gates, which synthesis never chose
+set layout_dont_use [lsearch -all -inline -not -regexp $dont_use {^(SDF|ICG)}]
+
+# Fan-out above this gets a buffer tree, scan_en among them
+set max_fanout 32

@@ -1,0 +1,317 @@
+# ============================================================================
+# check_floorplan.tcl: floorplan and scan targets of a placed design
+# ============================================================================
+
+# Reads the DEFs that CHECK_FLOORPLAN_DEF (after the floorplan stage) and
+# CHECK_PLACED_DEF name
+
+source flow/settings.tcl
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+set target_utilization 0.52
+set target_aspect      1.6
+set least_halo         2.0
+set least_channel      14.0
+set scan_chains        16
+set top_signal_layer   M7
+set macro_orients      {R0 MY}
+set target_sides {
+  desc_*  left
+  out_*   right
+  axi_*   right
+  ptw_*   top
+  pri_*   top
+  clk     bottom
+  rst_n   bottom
+  scan_*  bottom
+}
+
+set failures 0
+proc check {ok message} {
+  global failures
+  if {$ok} {
+    puts "pass  $message"
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+proc level {layer} {
+  global tech
+  [$tech findLayer $layer] getRoutingLevel
+}
+
+check [expr {abs($utilization - $target_utilization) < 1e-6}] "settings: utilization $utilization"
+check [expr {abs($aspect - $target_aspect) < 1e-6}]           "settings: aspect ratio $aspect"
+check [expr {$halo >= $least_halo}]                           "settings: macro halo $halo um"
+check [expr {$channel >= $least_channel}]                     "settings: macro channel $channel um"
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+set tech [[ord::get_db] getTech]
+set top  [level $top_signal_layer]
+foreach {name range} [list signal $signal_layers clock $clock_layers] {
+  check [expr {[level [lindex [split $range -] 1]] <= $top}] "settings: $name layers $range"
+}
+foreach layer [list $pin_layer_horizontal $pin_layer_vertical] {
+  check [expr {[level $layer] <= $top}] "settings: pin layer $layer"
+}
+
+# ============================================================================
+# Floorplan stage
+# ============================================================================
+
+read_def $::env(CHECK_FLOORPLAN_DEF)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc area {box} {
+  global dbu
+  expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}
+}
+
+set used 0.0
+foreach inst [$block getInsts] {
+  set used [expr {$used + [area [$inst getBBox]]}]
+}
+set utilization_found [expr {$used / [area $core]}]
+check [expr {abs($utilization_found - $target_utilization) < 0.01}] \
+  [format "floorplan: utilization %.1f %%" [expr {100 * $utilization_found}]]
+set aspect_found [expr {double([$core xMax] - [$core xMin]) / ([$core yMax] - [$core yMin])}]
+check [expr {abs($aspect_found - $target_aspect) < 0.01}] [format "floorplan: aspect ratio %.3f" $aspect_found]
+
+# ============================================================================
+# Placed design
+# ============================================================================
+
+odb::dbChip_destroy [[ord::get_db] getChip]
+read_def $::env(CHECK_PLACED_DEF)
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+set slack [expr {round(0.1 * $dbu)}]
+
+# ---- Macros ------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+foreach inst $macros {
+  set name  [$inst getName]
+  set box   [$inst getBBox]
+  set north [expr {abs([$box yMax] - [$core yMax]) <= $slack}]
+  set south [expr {abs([$box yMin] - [$core yMin]) <= $slack}]
+  check [expr {[$inst getOrient] in $macro_orients}] "orientation: $name [$inst getOrient]"
+  check [expr {$north || $south}] "row: $name on the [expr {$north ? "north" : $south ? "south" : "no"}] core edge"
+
+  # The pins lie on the west edge of the master, so on the east edge under MY
+  set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  set room  [expr {[$inst getOrient] eq "MY" ? [$core xMax] - [$box xMax] : [$box xMin] - [$core xMin]}]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+    if {[$inst getOrient] eq "MY" && [$other_box xMin] >= [$box xMax]} {
+      set room [expr {min($room, [$other_box xMin] - [$box xMax])}]
+    } elseif {[$inst getOrient] ne "MY" && [$other_box xMax] <= [$box xMin]} {
+      set room [expr {min($room, [$box xMin] - [$other_box xMax])}]
+    }
+  }
+  check [expr {$room >= round($least_channel * $dbu)}] \
+    [format "pins: %s face a channel of %.2f um" $name [expr {double($room) / $dbu}]]
+}
+
+# ---- Channels ----------------------------------------------------------------
+
+# Side by side in a row, two macros stand either a channel apart or so close
+# that their halos block the gap
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+    set gap [expr {[$other_box xMin] - [$box xMax]}]
+    set nearest 1
+    foreach third $macros {
+      set third_box [$third getBBox]
+      if {[$third_box xMin] >= [$box xMax] && [$third_box xMin] < [$other_box xMin] &&
+          [$third_box yMin] < [$box yMax] && [$third_box yMax] > [$box yMin]} {
+        set nearest 0
+      }
+    }
+    if {!$nearest} continue
+    set ok [expr {$gap >= round($least_channel * $dbu) || $gap <= round(2 * $least_halo * $dbu)}]
+    check $ok [format "channel: %.2f um between %s and %s" [expr {double($gap) / $dbu}] [$inst getName] [$other getName]]
+  }
+}
+
+# ---- Keep-outs ---------------------------------------------------------------
+
+set margin  [expr {round($least_halo * $dbu)}]
+set intrude 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMin] < [$keep xMax] + $margin && [$box xMax] > [$keep xMin] - $margin &&
+        [$box yMin] < [$keep yMax] + $margin && [$box yMax] > [$keep yMin] - $margin} {
+      if {$intrude < 5} {
+        puts "      [$inst getName] within the halo of [$macro getName]"
+      }
+      incr intrude
+    }
+  }
+}
+check [expr {$intrude == 0}] "halos: $intrude cells within $least_halo um of a macro"
+
+# ---- Pins --------------------------------------------------------------------
+
+proc side {port} {
+  global die
+  set box [[lindex [$port getBPins] 0] getBBox]
+  if {[$box xMin] <= [$die xMin]} { return left }
+  if {[$box xMax] >= [$die xMax]} { return right }
+  if {[$box yMin] <= [$die yMin]} { return bottom }
+  if {[$box yMax] >= [$die yMax]} { return top }
+  return inside
+}
+
+set misplaced 0
+set high      0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] in {POWER GROUND}} continue
+  set expected ""
+  foreach {pattern edge} $target_sides {
+    if {[string match $pattern $name]} {
+      set expected $edge
+      break
+    }
+  }
+  set found [side $port]
+  if {$found ne $expected} {
+    puts "      $name on the $found edge, not $expected"
+    incr misplaced
+  }
+  foreach pin [$port getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > $top} {
+        incr high
+      }
+    }
+  }
+}
+check [expr {$misplaced == 0}] "pin sides: $misplaced ports on another edge"
+
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_x   [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0}]
+set middle    [expr {([$die xMin] + [$die xMax]) / 2.0}]
+check [expr {abs($clock_x - $middle) <= $dbu}] [format "clock pin: %.2f um from the middle of the south edge" [expr {abs($clock_x - $middle) / $dbu}]]
+
+# ---- Layers ------------------------------------------------------------------
+
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} {
+      incr high
+    }
+  }
+}
+check [expr {$high == 0}] "layers: $high signal shapes above $top_signal_layer"
+
+# ---- Scan chains -------------------------------------------------------------
+
+# From each scan input, through buffers and inverters, from scan input to
+# scan output of flop after flop, up to the scan output port
+proc follow {net} {
+  set next {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+    set inst [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      lappend next [list flop $inst]
+    } elseif {[$inst findITerm SI] eq "NULL"} {
+      set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+      set inputs  [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+      if {[llength $outputs] == 1 && [llength $inputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+        lappend next [list net [[lindex $outputs 0] getNet]]
+      }
+    }
+  }
+  foreach port [$net getBTerms] {
+    lappend next [list port $port]
+  }
+  return $next
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    incr scan_flops
+  }
+}
+
+set chained  0
+set complete 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [$block findBTerm scan_in\[$chain\]]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    puts "      scan_in\[$chain\] is missing or open"
+    continue
+  }
+  # The last flop of a chain may also drive a functional output
+  set length 0
+  set ends   {}
+  set queue  [list [list net [$port getNet]]]
+  while {[llength $queue]} {
+    set queue [lassign $queue step]
+    lassign $step kind object
+    switch $kind {
+      net  { lappend queue {*}[follow $object] }
+      flop {
+        incr length
+        set ends  {}
+        set queue [list [list net [[$object findITerm QN] getNet]]]
+      }
+      port {
+        if {[$object getName] ne "scan_in\[$chain\]"} {
+          lappend ends [$object getName]
+        }
+      }
+    }
+  }
+  if {"scan_out\[$chain\]" in $ends && $length > 0} {
+    incr complete
+  } else {
+    puts "      chain $chain ends at '$ends' after $length flops"
+  }
+  incr chained $length
+}
+check [expr {$complete == $scan_chains}] "scan: $complete of $scan_chains chains from scan_in to scan_out"
+check [expr {$chained == $scan_flops}]   "scan: $chained of $scan_flops scan flops in a chain"
+
+if {$failures} {
+  puts "check_floorplan: $failures checks fail"
+  exit 1
+}
+puts "check_floorplan: all checks pass"
