@@ -350,3 +350,54 @@ wrapper, one a register group with a common enable (stream slots, miss-table
 entries, bank pipelines, output skid); ``scan_en`` drives their test enable.
 All flip-flops become scan flip-flops in 16 chains stitched by location after
 the first global placement. One clock on one edge needs no lockup latch.
+
+8. Size
+=======
+
+The plan estimated 50,000 cells and 7,000 um2 of cells at ``LANES`` = 4.
+The first synthesis of the whole RTL at SS, with registers and clock gates
+kept, gives the figures below, and the planned size is corrected to them.
+``LANES`` stays at 4: it is the only value the tracker supports, and 3
+lanes would cut the peak below the three translations a cycle that the
+workload needs. Nothing was padded or removed to move the count.
+
+=====================  ==========  =========================================
+Unit                   Cells       Main cost
+=====================  ==========  =========================================
+tracker and queue      about 24k   256 entry states, miss indices, release
+miss                   about 19k   merge compares, outcome reads, LRU
+expander and ingress   about 15k   32 descriptor slots, edge-2 adders
+xbar                   about 10k   four lane queues, grant, lane pipes
+IOTLB banks            about 8k    LRU bits, fill sequencing, compare
+Block                  73,437      15,749 registers, 10,438 um2 of cells
+=====================  ==========  =========================================
+
+Unit figures come from synthesis of each unit alone and add up to more than
+the block, where synthesis shares logic across units.
+
+9. Floorplan
+============
+
+The core is sized from the synthesized cell area and the 8,997 um2 of
+macros at 52% utilization and an aspect ratio of 1.6, giving a die of
+246.7 x 155.3 um for the current RTL. It is frozen with the RTL. The 19
+macros stand in two rows flush with the north and south core edges, in
+facing pairs (west macro MY, east macro R0) across 14 um channels, so that
+their M4 pins face the logic between them.
+
+=======  ===========================================================
+Row      Macros, west to east
+=======  ===========================================================
+North    metadata 0 and 1, IOTLB bank 0, IOTLB bank 1, walk cache,
+         page-request queue
+South    metadata 2 and 3, IOTLB bank 2, IOTLB bank 3, results 0 and 1,
+         results 2 and 3
+=======  ===========================================================
+
+Descriptors enter on the west edge, translated output and the AXI port
+leave on the east edge, the walker link and page requests use the north
+edge, and the clock, reset and scan ports the south edge, with ``clk`` at
+its middle. The logic fills the band between the rows with data flowing
+west to east. Signals use M1 to M7; M8 and M9 carry power only. The
+physical flow description gives the grid, the pin rules and the scan
+chains.
