@@ -132,3 +132,23 @@ $(EQUIV)/pass: $(EQUIV)/inputs.sha256
 	touch $@
 
 equivalence: $(EQUIV)/pass
+
+# ============================================================================
+# Function and project checks
+# ============================================================================
+
+.PHONY: bench check-lanes test
+
+# Lock, design description and every bench run on the RTL
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+
+# LANES other than 4 must stop elaboration; the top without its guard must
+# make the check fail
+check-lanes:
+	scripts/check_lanes.sh rtl/$(DESIGN).sv build/check_lanes
+	sed -f tests/cases/lanes_guard_removed.sed rtl/$(DESIGN).sv > build/check_lanes/$(DESIGN)_bad.sv
+	! scripts/check_lanes.sh build/check_lanes/$(DESIGN)_bad.sv build/check_lanes/bad > build/check_lanes/bad.log
+
+# The test command of the README and of CI
+test: bench check-lanes ci-flow equivalence early check-floorplan
