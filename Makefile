@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include model/model.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -18,11 +19,17 @@ SETTINGS := flow/settings.tcl flow/libraries.tcl tools/tools.mk
 EQUIVALENCE_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place ci-flow equivalence early check-floorplan FORCE
+.PHONY: synth floorplan place cts route final image sources ir ci-flow equivalence early check-floorplan FORCE
 
 synth:     $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOW)/floorplan/$(DESIGN).odb
 place:     $(FLOW)/place/$(DESIGN).odb
+cts:       $(FLOW)/cts/$(DESIGN).odb
+route:     $(FLOW)/route/$(DESIGN).odb
+final:     $(FLOW)/final/$(DESIGN).gds
+image:     doc/layout.png
+sources:   signoff/$(DESIGN)_sources.toml
+ir:        $(FLOW)/ir/$(DESIGN).rpt
 
 # ============================================================================
 # Stamps
@@ -82,6 +89,69 @@ $(FLOW)/place/$(DESIGN).odb: $(FLOW)/place/inputs.sha256
 	$(call layout,$(@D),flow/place.tcl)
 
 $(FLOW)/place/$(DESIGN).def $(FLOW)/place/$(DESIGN).v $(FLOW)/place/$(DESIGN).functional.v: $(FLOW)/place/$(DESIGN).odb
+
+# ============================================================================
+# Layout after placement
+# ============================================================================
+
+CORNERS := flow/corners.tcl flow/reports.tcl
+
+$(FLOW)/cts/inputs.sha256: $(FLOW)/place/$(DESIGN).odb $(SDC) flow/cts.tcl $(CORNERS) $(SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW)/cts/$(DESIGN).odb: $(FLOW)/cts/inputs.sha256
+	$(call layout,$(@D),flow/cts.tcl)
+
+$(FLOW)/route/inputs.sha256: $(FLOW)/cts/$(DESIGN).odb $(SDC) flow/route.tcl $(CORNERS) $(SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW)/route/$(DESIGN).odb: $(FLOW)/route/inputs.sha256
+	$(call layout,$(@D),flow/route.tcl)
+
+$(FLOW)/final/inputs.sha256: $(FLOW)/route/$(DESIGN).odb $(SDC) flow/final.tcl $(CORNERS) $(SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW)/final/$(DESIGN).odb: $(FLOW)/final/inputs.sha256
+	$(call layout,$(@D),flow/final.tcl)
+
+$(FLOW)/final/$(DESIGN).def $(FLOW)/final/$(DESIGN).v $(FLOW)/final/$(DESIGN).spef: $(FLOW)/final/$(DESIGN).odb
+
+# ---- Stream ------------------------------------------------------------------
+
+# The memories have no layout of their own and stay empty in the stream. The
+# technology file names the LEFs relative to the DEF's folder.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS  = $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+CELL_GDS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW)/final/$(DESIGN).gds: $(FLOW)/final/$(DESIGN).odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(@D)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; exit 1)
+
+# ---- Picture -----------------------------------------------------------------
+
+doc/layout.png: $(FLOW)/final/$(DESIGN).odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW)/final/$(DESIGN).def LAYOUT_IMAGE=$@ \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(FLOW)/final/image.log 2>&1 \
+	  || (tail -20 $(FLOW)/final/image.log; exit 1)
+
+# ---- Supply drop -------------------------------------------------------------
+
+# The bump feed points are committed for sign-off and follow the grid
+signoff/$(DESIGN)_sources.toml: $(FLOW)/pdn/$(DESIGN).odb scripts/bump_sources.tcl
+	mkdir -p $(FLOW)/sources
+	$(call layout,$(FLOW)/sources,scripts/bump_sources.tcl)
+
+# The solver runs on the placed DEF in OpenROAD itself, which sign-off uses
+$(FLOW)/ir/inputs.sha256: $(FLOW)/place/$(DESIGN).def signoff/$(DESIGN)_sources.toml $(SDC) flow/ir.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW)/ir/$(DESIGN).rpt: $(FLOW)/ir/inputs.sha256
+	openroad -exit -no_splash -threads $(THREADS) flow/ir.tcl > $(@D)/ir.log 2>&1 || (tail -20 $(@D)/ir.log; exit 1)
+	cat $@
 
 # ============================================================================
 # Checks

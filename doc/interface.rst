@@ -100,7 +100,7 @@ An element whose bytes cross a 4 KiB page boundary is returned as two
 translations, the first ending at the boundary. Each translation holds one
 tracker entry. A descriptor takes the context of its stream that is in force
 when the descriptor is accepted. A descriptor with ``count`` = 0 or ``size``
-= 7 is accepted and dropped, and returns no translation and no credit.
+= 7 is accepted and dropped, returns no translation, and takes no credit.
 
 3.2 Context load
 ----------------
@@ -120,9 +120,9 @@ Field        Bits        Meaning
 ===========  ==========  ====================================================
 
 After reset every stream has context 0, access kind read and generation 0.
-Software must load each stream with a new generation after every reset of the
-block, so that a resolution from before the reset cannot match a new request
-(section 8.4).
+After every reset of the block the DMA must load each stream's context, with
+a new generation, before the stream's first descriptor, so that a resolution
+from before the reset cannot match a new request (section 8.4).
 
 3.3 Resolution
 --------------
@@ -324,7 +324,8 @@ which is allowed because the entries of other contexts are looked up again.
 8.4 Descriptor credits
 ----------------------
 
-The DMA holds two descriptor credits a stream, and a descriptor takes one.
+The DMA holds two descriptor credits a stream, and a descriptor takes one,
+unless it is one that the block drops (section 3.1).
 The credit returns with the translation that carries ``last``. The DMA must
 not send a descriptor for a stream without a credit, because that descriptor
 holds the port and can deadlock against a resolution behind it. Packets of
@@ -375,7 +376,9 @@ The walker and the interconnect run through a reset of the block alone. For
 4,096 cycles after ``rst_n`` rises the block accepts and drops every walk
 response and every AXI read response, and sends no walk request and no leaf
 read. Lookups and hits go on meanwhile. The walker and the interconnect must
-answer every accepted request within 4,096 cycles.
+answer every request within 4,096 cycles of the first cycle in which it is
+offered, so that a request held by a link isolator across a reset is also
+answered inside the quiet period.
 
 A request that the block offers on the AXI, walker or page-request port and
 that is not yet accepted is withdrawn by a reset of the block. The chip must

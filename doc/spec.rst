@@ -283,7 +283,16 @@ DONE        Translated. Released at the head: FREE. Invalidate requeue: RETRY.
   outstanding. The stream then holds {VPN, context, generation} of the
   request. Each failed element records whether its page and context equal the
   request's; that bit decides its way on a failure resolution.
-* A resolution that matches the stream's outstanding request clears it.
+* A resolution that matches the stream's outstanding request clears it. No
+  REPLAY write is made in a cycle in which a resolution is taken, so an
+  element never fails at the edge at which its stream's request is cleared
+  and left without a request.
+* A miss accepted by a miss-table entry in the cycle in which that entry
+  announces ``done`` goes straight to REPLAY. The miss unit also never merges
+  a miss into the entry whose ``done`` it announces in that cycle.
+* An entry picked for release at the edge of ``inval_requeue`` leaves with its
+  translation and is not requeued; it counts as already picked. The requeue
+  turns every other DONE entry into RETRY, whatever its status.
 * Release: each tracker bank picks, round robin, one stream whose head slot
   is in the bank and DONE. The pick reads the results macro; one cycle later
   the lane is assembled into the output register. The head advances at the
