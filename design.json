@@ -37,13 +37,13 @@
   "bench": {
     "top": "tbu_tb",
     "files": [
-      "tb/tbu_isolator.sv",
       "tb/tbu_model.sv",
+      "tb/tbu_isolator.sv",
       "tb/tbu_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -55,8 +55,10 @@
       "+test=replay",
       "+test=reset",
       "+test=backpressure",
-      "+test=context"
-    ]
+      "+test=context",
+      "+test=mix"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/tbu_model.sv",

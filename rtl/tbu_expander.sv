@@ -439,25 +439,25 @@ module tbu_expander
     );
 
     // ---- Checks ------------------------------------------------------------
-    a_reissue_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    a_reissue_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       reissue_valid[b] |-> (reissue[b].slot[1:0] == 2'(b)));
 
-    a_lane_one_source: assert property (@(posedge clk) disable iff (!rst_n)
+    a_lane_one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(reissue_pending[b] && new_valid));
   end
 
   // ---- Checks --------------------------------------------------------------
-  a_push_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_push_slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     desc_push_valid |-> slot_free[desc_push.stream]);
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_check
-    a_count_range: assert property (@(posedge clk) disable iff (!rst_n)
+    a_count_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       entry_count[s] <= (SLOT_W+1)'(SLOTS));
 
-    a_release_in_use: assert property (@(posedge clk) disable iff (!rst_n)
+    a_release_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       released[s] |-> (entry_count[s] != '0));
 
-    a_head_oldest: assert property (@(posedge clk) disable iff (!rst_n)
+    a_head_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       slot_valid[s][!slot_head[s]] |-> slot_valid[s][slot_head[s]]);
   end
 

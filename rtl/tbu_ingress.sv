@@ -296,10 +296,10 @@ module tbu_ingress
   end
 
   // ---- Checks --------------------------------------------------------------
-  a_port_no_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
+  a_port_no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     port_take |-> (!port_valid || port_consumed));
 
-  a_inval_from_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_inval_from_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (port_valid && (port_kind == PKT_INVAL)) |-> (inval_state == INVAL_IDLE));
 
 endmodule

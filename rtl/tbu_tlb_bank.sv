@@ -324,13 +324,13 @@ module tbu_tlb_bank
   assign macro_reserved = (state == FILL_READ) || (state == FILL_COMPARE)
                        || (state == FILL_WRITE) || (state == CLEAR);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(lookup_valid && macro_reserved))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lookup_valid && macro_reserved))
     else $error("tbu_tlb_bank: lookup in a macro cycle of a fill or clearing");
 
-  assert property (@(posedge clk) disable iff (!rst_n) res_valid == $past(lookup_valid, 2))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_valid == $past(lookup_valid, 2))
     else $error("tbu_tlb_bank: result not two edges after its lookup");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(fill_compare && lookup_held_valid))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fill_compare && lookup_held_valid))
     else $error("tbu_tlb_bank: lookup compare in a fill compare cycle");
 
 endmodule

@@ -396,18 +396,18 @@ module tbu_xbar
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(issuers))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(issuers))
       else $error("tbu_xbar: two lookups granted on bank %0d", bank);
 
-    assert property (@(posedge clk) disable iff (!rst_n) lookup_valid[bank] |-> $past(lookup_ready[bank]))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lookup_valid[bank] |-> $past(lookup_ready[bank]))
       else $error("tbu_xbar: lookup loaded on bank %0d while it was not ready", bank);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
-    assert property (@(posedge clk) disable iff (!rst_n) replay_hold[lane] |-> !lane_grant[lane])
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) replay_hold[lane] |-> !lane_grant[lane])
       else $error("tbu_xbar: grant on lane %0d under replay hold", lane);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      result_stage_valid[lane] |-> |(result_bank_of_lane[lane] & bank_res_valid))
       else $error("tbu_xbar: no bank result for lane %0d", lane);
   end

@@ -161,16 +161,16 @@ module tbu_xbar_queue
   end
 
   // ---- Checks -----------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> !held[3])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push_valid |-> !held[3])
     else $error("tbu_xbar_queue: push into a full queue");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(take_first && take_second))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take_first && take_second))
     else $error("tbu_xbar_queue: two entries taken in one cycle");
 
-  assert property (@(posedge clk) disable iff (!rst_n) take_first |-> first_valid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_first |-> first_valid)
     else $error("tbu_xbar_queue: first entry taken while absent");
 
-  assert property (@(posedge clk) disable iff (!rst_n) take_second |-> second_valid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_second |-> second_valid)
     else $error("tbu_xbar_queue: second entry taken while absent");
 
 endmodule
