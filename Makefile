@@ -209,9 +209,9 @@ equivalence: $(EQUIV)/pass
 
 .PHONY: bench check-lanes test
 
-# Lock, design description and every bench run on the RTL
+# Lock, design description, every bench run on the RTL and the mutant draw
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/bench
 
 # LANES other than 4 must stop elaboration; the top without its guard must
 # make the check fail
