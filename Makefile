@@ -19,7 +19,7 @@ SETTINGS := flow/settings.tcl flow/libraries.tcl tools/tools.mk
 EQUIVALENCE_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final image sources ir ci-flow equivalence early check-floorplan FORCE
+.PHONY: synth floorplan place cts route final image sources ir ir-final ci-flow equivalence early check-floorplan FORCE
 
 synth:     $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOW)/floorplan/$(DESIGN).odb
@@ -30,6 +30,7 @@ final:     $(FLOW)/final/$(DESIGN).gds
 image:     doc/layout.png
 sources:   signoff/$(DESIGN)_sources.toml
 ir:        $(FLOW)/ir/$(DESIGN).rpt
+ir-final:  $(FLOW)/ir_final/$(DESIGN).rpt
 
 # ============================================================================
 # Stamps
@@ -153,6 +154,14 @@ $(FLOW)/ir/$(DESIGN).rpt: $(FLOW)/ir/inputs.sha256
 	openroad -exit -no_splash -threads $(THREADS) flow/ir.tcl > $(@D)/ir.log 2>&1 || (tail -20 $(@D)/ir.log; exit 1)
 	cat $@
 
+# The same on the routed layout, whose clock tree and hold buffers draw more
+$(FLOW)/ir_final/inputs.sha256: $(FLOW)/final/$(DESIGN).odb signoff/$(DESIGN)_sources.toml $(SDC) flow/ir.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(FLOW)/ir_final/$(DESIGN).rpt: $(FLOW)/ir_final/inputs.sha256
+	IR_LAYOUT=final openroad -exit -no_splash -threads $(THREADS) flow/ir.tcl > $(@D)/ir.log 2>&1 || (tail -20 $(@D)/ir.log; exit 1)
+	cat $@
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -222,3 +231,148 @@ check-lanes:
 
 # The test command of the README and of CI
 test: bench check-lanes ci-flow equivalence early check-floorplan
+
+# ============================================================================
+# Scan and reset simulation
+# ============================================================================
+
+include tools/sim.mk
+
+.PHONY: scan-check reset-check sim-checks
+
+SIM_CHECKS    := build/checks
+FINAL_NETLIST := $(FLOW)/final/$(DESIGN).v
+FINAL_DEF     := $(FLOW)/final/$(DESIGN).def
+MACRO_MODELS  := $(addprefix models/,$(addsuffix .v,fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46))
+RTL_MODELS    := $(MACRO_MODELS) models/ICGx1_ASAP7_75t_R.v
+GATE_MODELS   := $(SIM_CHECKS)/cells/cells.v $(MACRO_MODELS)
+SLOW_LIBS      = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
+
+# The routed netlist and DEF are read as they stand; these checks never
+# start the layout flow
+define routed_design
+	@test -f $(FINAL_NETLIST) -a -f $(FINAL_DEF) \
+	  || { echo "checks: $(FINAL_NETLIST) or $(FINAL_DEF) is missing (make final)"; exit 1; }
+endef
+
+# ---- Cell models -------------------------------------------------------------
+
+$(SIM_CHECKS)/cells/inputs.sha256: scripts/cell_models.py FORCE
+	$(routed_design)
+	@mkdir -p $(@D)
+	@sha256sum $(FINAL_NETLIST) $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SIM_CHECKS)/cells/cells.v: $(SIM_CHECKS)/cells/inputs.sha256
+	scripts/cell_models.py $(FINAL_NETLIST) $(SLOW_LIBS) \
+	  --skip $(basename $(notdir $(MACRO_MODELS))) -o $@
+
+# ---- Scan shift --------------------------------------------------------------
+
+# $(call scan_trace,folder,netlist) writes the chain lengths that
+# $(call scan_shift,folder,netlist) expects
+scan_trace = scripts/scan_chains.py $(2) $(FINAL_DEF) $(1) > $(1)/trace.log
+scan_shift = $(call simulate,$(1)/shift.log,scan_shift_tb,-f $(1)/lengths.f $(GATE_MODELS) $(2) tests/scan_shift_tb.sv)
+
+# Two scan inputs swapped must fail both the trace and the shift, then the
+# routed netlist must pass them
+scan-check: $(SIM_CHECKS)/cells/cells.v
+	$(routed_design)
+	rm -rf $(SIM_CHECKS)/scan
+	mkdir -p $(SIM_CHECKS)/scan/swapped
+	tclsh tests/cases/scan_swapped.tcl $(FINAL_NETLIST) $(SIM_CHECKS)/scan/swapped/$(DESIGN).v
+	! $(call scan_trace,$(SIM_CHECKS)/scan/swapped,$(SIM_CHECKS)/scan/swapped/$(DESIGN).v)
+	grep "^FAIL  chain" $(SIM_CHECKS)/scan/swapped/trace.log
+	! $(call scan_shift,$(SIM_CHECKS)/scan/swapped,$(SIM_CHECKS)/scan/swapped/$(DESIGN).v)
+	grep "^FAIL  chain" $(SIM_CHECKS)/scan/swapped/shift.log
+	$(call scan_trace,$(SIM_CHECKS)/scan,$(FINAL_NETLIST)) || (cat $(SIM_CHECKS)/scan/trace.log; exit 1)
+	$(call scan_shift,$(SIM_CHECKS)/scan,$(FINAL_NETLIST)) || (tail -30 $(SIM_CHECKS)/scan/shift.log; exit 1)
+	cat $(SIM_CHECKS)/scan/chains.txt
+	grep "^SCAN PASS" $(SIM_CHECKS)/scan/shift.log
+
+# ---- Reset from unknown state ------------------------------------------------
+
+# $(call reset_run,log,sources,ready): one run with the ready inputs held at 0 or 1
+reset_run = $(call simulate,$(1),reset_x_tb,$(2) tests/reset_x_tb.sv +ready=$(3)) \
+  && grep -q "^RESET PASS" $(1)
+
+RESET_BAD_RTL = $(filter-out rtl/tbu_pri.sv,$(RTL)) $(SIM_CHECKS)/reset/bad/tbu_pri.sv
+
+# The RTL with the reset of pri_valid removed must fail, then the RTL and
+# the routed netlist must pass with the ready inputs high and low
+reset-check: $(SIM_CHECKS)/cells/cells.v
+	$(routed_design)
+	rm -rf $(SIM_CHECKS)/reset
+	mkdir -p $(SIM_CHECKS)/reset/bad
+	sed -f tests/cases/pri_valid_reset_removed.sed rtl/tbu_pri.sv > $(SIM_CHECKS)/reset/bad/tbu_pri.sv
+	! { $(call reset_run,$(SIM_CHECKS)/reset/bad/ready_1.log,$(RESET_BAD_RTL) $(RTL_MODELS),1) \
+	  && $(call reset_run,$(SIM_CHECKS)/reset/bad/ready_0.log,$(RESET_BAD_RTL) $(RTL_MODELS),0); }
+	grep -h "^FAIL  pri_valid" $(SIM_CHECKS)/reset/bad/*.log
+	for ready in 1 0; do \
+	  for view in rtl netlist; do \
+	    log=$(SIM_CHECKS)/reset/$${view}_ready_$$ready.log; \
+	    if [ $$view = rtl ]; then sources="$(RTL) $(RTL_MODELS)"; else sources="$(GATE_MODELS) $(FINAL_NETLIST)"; fi; \
+	    $(call reset_run,$$log,$$sources,$$ready) || { tail -20 $$log; exit 1; }; \
+	    grep "^RESET PASS" $$log | sed "s/^/$$view: /"; \
+	  done; \
+	done
+
+sim-checks: scan-check reset-check
+
+# ============================================================================
+# Physical checks
+# ============================================================================
+
+.PHONY: clock-check vt-check bus-check
+
+PHYS := build/checks/phys
+
+# The checks read the final views as they stand and never rebuild them, so
+# that they can run beside a layout run. A missing view fails the check.
+clock-check vt-check bus-check: THREADS = 6
+
+ROUTED = CHECK_DATABASE=$(FLOW)/final/$(DESIGN).odb CHECK_PARASITICS=$(FLOW)/final/$(DESIGN).spef
+
+# ---- Clock insertion and skew ------------------------------------------------
+
+# Tightened targets must fail the check before the real ones are applied
+clock-check:
+	rm -rf $(PHYS)/clock_case
+	mkdir -p $(PHYS)/clock $(PHYS)/clock_case
+	! $(ROUTED) CHECK_SETTINGS=tests/cases/clock_limits_tight.tcl CHECK_REPORT=$(PHYS)/clock_case/clock.rpt \
+	  $(call layout,$(PHYS)/clock_case,scripts/check_clock.tcl)
+	grep -E "^FAIL  (SS|FF) (insertion delay|skew)" $(PHYS)/clock_case/clock.rpt
+	$(ROUTED) CHECK_REPORT=$(PHYS)/clock/clock.rpt \
+	  $(call layout,$(PHYS)/clock,scripts/check_clock.tcl) || (cat $(PHYS)/clock/clock.rpt; exit 1)
+	cat $(PHYS)/clock/clock.rpt
+
+# ---- Flavours and utilization ------------------------------------------------
+
+VT_INPUTS = CHECK_FLOORPLAN_DEF=$(FLOW)/floorplan/$(DESIGN).def
+
+# A routed DEF with its RVT inverters and scan flops swapped to SLVT must fail
+vt-check:
+	rm -rf $(PHYS)/vt_case
+	mkdir -p $(PHYS)/vt $(PHYS)/vt_case
+	sed -f tests/cases/slvt_swap.sed $(FLOW)/final/$(DESIGN).def > $(PHYS)/vt_case/$(DESIGN).def
+	! $(VT_INPUTS) CHECK_DEF=$(PHYS)/vt_case/$(DESIGN).def CHECK_REPORT=$(PHYS)/vt_case/vt.rpt \
+	  $(call layout,$(PHYS)/vt_case,scripts/check_vt.tcl)
+	grep "^FAIL  SLVT share" $(PHYS)/vt_case/vt.rpt
+	$(VT_INPUTS) CHECK_DEF=$(FLOW)/final/$(DESIGN).def CHECK_REPORT=$(PHYS)/vt/vt.rpt \
+	  $(call layout,$(PHYS)/vt,scripts/check_vt.tcl) || (cat $(PHYS)/vt/vt.rpt; exit 1)
+	cat $(PHYS)/vt/vt.rpt
+
+# ---- Bus plan ----------------------------------------------------------------
+
+# A copy of the plan with one width changed must fail
+bus-check:
+	rm -rf $(PHYS)/bus_case
+	mkdir -p $(PHYS)/bus $(PHYS)/bus_case
+	sed -f tests/cases/bus_plan_width.sed doc/bus_plan.rst > $(PHYS)/bus_case/bus_plan.rst
+	! cmp -s doc/bus_plan.rst $(PHYS)/bus_case/bus_plan.rst
+	! $(ROUTED) CHECK_PLAN=$(PHYS)/bus_case/bus_plan.rst CHECK_REPORT=$(PHYS)/bus_case/buses.rpt \
+	  $(call layout,$(PHYS)/bus_case,scripts/check_buses.tcl)
+	grep "^FAIL  Lookup: width" $(PHYS)/bus_case/buses.rpt
+	$(ROUTED) CHECK_PLAN=doc/bus_plan.rst CHECK_REPORT=$(PHYS)/bus/buses.rpt \
+	  $(call layout,$(PHYS)/bus,scripts/check_buses.tcl) || (cat $(PHYS)/bus/buses.rpt; exit 1)
+	cat $(PHYS)/bus/buses.rpt

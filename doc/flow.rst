@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   flow.rst: floorplan, power grid, scan and placement of tbu
+   flow.rst: physical flow of tbu from floorplan to GDS
    ===========================================================================
 
 =========================
@@ -10,11 +10,11 @@ Lusk-TBU physical flow
 1. Design
 =========
 
-The ``tbu`` block is laid out flat from one synthesized netlist, in five
+The ``tbu`` block is laid out flat from one synthesized netlist, in eight
 stages that each save a database and a DEF under ``build/flow``: floorplan,
-scan flop swap, taps, power grid and placement. Placement includes the
-stitching of the scan chains, buffering of ports and high fan-out nets, a
-setup repair and legalization. The scripts are in ``flow/``, with every
+scan flop swap, taps, power grid, placement, clock tree, routing and final
+views. Placement includes the stitching of the scan chains, buffering of
+ports and high fan-out nets, a setup repair and legalization. The scripts are in ``flow/``, with every
 size and margin in ``flow/settings.tcl``; ``tools/README.rst`` names the tool
 that runs each stage.
 
@@ -34,6 +34,13 @@ Target                 Result
 ``synth``              ``build/synth/tbu.v``
 ``floorplan``          ``build/flow/floorplan/tbu.odb`` and ``.def``
 ``place``              ``build/flow/place/tbu.odb``, ``.def`` and ``.v``
+``cts``                ``build/flow/cts/tbu.odb`` and ``.def``
+``route``              ``build/flow/route/tbu.odb`` and ``.def``
+``final``              ``build/flow/final/tbu.odb``, ``.def``, ``.v``,
+                       ``.spef`` and ``.gds``
+``image``              ``doc/layout.png``, from the final DEF
+``sources``            ``signoff/tbu_sources.toml``, bump feed points
+``ir``                 ``build/flow/ir/tbu.rpt``, static drop when placed
 ``ci-flow``            Synthesis through placement, then the CI checks
 ``equivalence``        Placed netlist proved equal to the RTL
 ``early``              Sign-off's early run on the placed DEF
@@ -112,29 +119,34 @@ three quarters along it, beside the strip that chain i serves.
 =============
 
 The grid is built from the straps below, with M1 and M2 rails along the
-rows. Each macro gets its own M5 straps across its M4 supply pins, joined to
-the core's M6 straps; the macro grid keeps a 1 um halo, half that of the
-rows, so that core straps still reach the rails next to each macro. M8 and
-M9 carry power only and are the M9 pins of the block.
+rows. Each macro gets a stack of its own, with M5 straps across its M4
+supply pins and M6 and M7 straps up to the M8 mesh over it. The macro grid
+keeps a 1 um halo, half that of the rows, so that core straps still reach
+the rails next to each macro. M8 and M9 carry power only and are the M9
+pins of the block. The share counts the straps of both nets.
 
 =======  ========  ========  =========  =========================
 Layer    Width     Pitch     Share      Use
 =======  ========  ========  =========  =========================
-M5       0.120 um  10.8 um   2.2 %      Core straps
-M6       0.288 um  10.8 um   5.3 %      Core straps
+M5       0.312 um  10.8 um   5.8 %      Core straps
+M6       0.288 um  5.4 um    10.7 %     Core straps
 M7       0.544 um  10.8 um   10.1 %     Core straps
-M8       1.600 um  5.2 um    62 %       Power-only mesh
-M9       1.600 um  5.2 um    62 %       Power-only mesh
-M5       0.120 um  3.6 um               Macro straps
+M8       2.000 um  6.0 um    67 %       Power-only mesh
+M9       2.000 um  6.0 um    67 %       Power-only mesh
+M5       0.312 um  1.8 um    35 %       Macro straps
+M6       0.288 um  2.7 um    21 %       Macro straps
+M7       0.544 um  2.7 um    40 %       Macro straps
 =======  ========  ========  =========  =========================
 
 The macros alone draw 76 mW, about 2 W/mm2 on this die before any cell
-power. The M8 and M9 mesh is therefore as dense as the wide-wire spacing of
-1.0 um allows at 1.6 um width, so that each 16 um bump on its 40 um pitch
-sits over three straps of each net. Vias between M6 and M7 use a cut pitch
+power. M8 and M9 therefore take the widest strap the kit allows (2.0 um)
+at the spacing that long wide wires need (1.0 um), and each 16 um bump on
+its 40 um pitch lies over two or three straps of its net. The macro straps
+take about a third of M5 and M7 over the macros, which leaves the north
+pins room to cross the north row. Vias between M6 and M7 use a cut pitch
 of 0.34 by 0.08 um, and between M8 and M9 0.114 um, because the default via
-arrays break the kit's spacing rules there. The static drop is measured by
-sign-off at the first placement with this grid; it has not been run yet.
+arrays break the kit's spacing rules there. Section 8 gives the drop that
+this grid leaves.
 
 6. Scan
 =======
@@ -182,8 +194,185 @@ Slack includes the 35 ps setup uncertainty and the 5 % derates, and 10 %
 on the macros. Paths into and out of the macros rest on their typical-only
 views, so their slack is an estimate.
 
-8. Checks
-=========
+8. Supply drop
+==============
+
+The static drop is estimated at TT (0.70 V) with OpenROAD's own solver,
+which sign-off also uses: ``make ir`` on the placed DEF and
+``make ir-final`` on the final one, whose clock tree and hold buffers draw
+more. Each takes about 10 minutes, most of them in the power calculation.
+
+The block is fed only from the chip's bump pads: 16 um square pads on a
+40 um pitch over the block. The array is taken as centred on the die, with
+VDD and VSS alternating in a checkerboard, which gives each rail 12 pads
+wholly over the die. Each pad feeds its net at points on the M9 straps of
+that net under it, one strap width apart along each strap, so that the
+squares of strap width that the solver feeds cover the footprint.
+``scripts/bump_sources.tcl`` writes these points to
+``signoff/tbu_sources.toml`` for the sources of sign-off's power check
+(``make sources``, after every change of the grid), and the estimate reads
+the same file. Each rail gets 256 points.
+
+The loads are the following. Cells draw the timer's power at TT with every
+data net switching in 20 % of the cycles and the clock twice a cycle:
+37.2 mW on the placed netlist, whose clock is still ideal, and 47.3 mW on
+the final one. Each macro draws the estimate of the specification in place
+of its own view's figure: 5 mW per fakeram_256x64, 3 mW per
+fakeregfile_64x64 and 2 mW for the fakeregfile_32x46, 76 mW in all. The
+platform gives M8 and M9 no resistance, so they take the extraction rules'
+8.4e-3 and 8.9e-3 kohm/um (0.34 and 0.36 ohm a square). Fill and tap cells
+draw nothing and are left out of the worst drop.
+
+In the first grid each macro was joined to the core grid only through its
+M5 straps (0.12 um every 3.6 um) and the core's M6 straps that cross it
+every 10.8 um. The nearest M7 strap lies beside a fakeregfile_64x64, so
+its 4.3 mA ran through two M6 straps of 0.288 um for 4.4 um, and the worst
+drop, at metadata macro 2 in the south-west corner, reached 64 mV. Giving
+each macro its own stack up to the M8 mesh removed most of that, and a
+denser stack took the placed drop under the limit. What was left lay at
+the die corners that are farthest from a pad of the rail (results macro 3
+in the south-east corner, 58 um from the nearest VDD pad), where M8 and M9
+carry the current alone, and wider M8 and M9 straps lowered it. The table
+shows the worst drop of each rail on the placed layout as the grid
+changed. The first three rows were taken with 8.9e-3 kohm/um on both M8
+and M9.
+
+============================================  ================  ================
+Grid, placed layout                           VDD               VSS
+============================================  ================  ================
+First grid                                    64.4 mV, 9.2 %    57.0 mV, 8.1 %
+Macro stacks of M5 to M7, joined to M8        25.6 mV, 3.7 %    22.1 mV, 3.2 %
+Macro M5 0.312 um at 1.8 um, M7 at 2.7 um     19.2 mV, 2.7 %    15.4 mV, 2.2 %
+M8 and M9 2.0 um at 6.0 um                    16.2 mV, 2.3 %    15.2 mV, 2.2 %
+Core M5 0.312 um, M6 at 5.4 um (now)          16.1 mV, 2.3 %    14.1 mV, 2.0 %
+============================================  ================  ================
+
+On the final layout the clock tree adds 10 mW, and the worst points moved
+into the rows. With the core straps of the fourth row, a memory's clock
+buffer at the top of the channel between the walk-cache macros dropped
+2.99 % on VSS: the top rows of a channel reached an M6 strap only through
+10 um of a 0.12 um M5 strap. Twice as many M6 straps and M5 straps of
+0.312 um took the final layout to the figures below, which are those of
+the current grid.
+
+============================================  ================  ================
+Grid, final layout                            VDD               VSS
+============================================  ================  ================
+M8 and M9 2.0 um at 6.0 um                    19.7 mV, 2.8 %    20.9 mV, 3.0 %
+Core M6 at 5.4 um                             18.6 mV, 2.7 %    20.3 mV, 2.9 %
+Core M5 0.312 um, M6 at 5.4 um (now)          16.8 mV, 2.4 %    17.8 mV, 2.5 %
+============================================  ================  ================
+
+The limit is 3 % a rail. The worst VDD point of the final layout is the
+clock buffer of metadata macro 0 in the north-west corner, and the worst
+VSS point a flop of the expander's stream slots (32.8, 38.3 um). Sign-off
+takes 0.40 ohm a square on M8 and M9, and read that way the placed drop
+of the fourth row rose from 2.3 % to 2.6 % on VDD.
+
+9. Clock tree
+=============
+
+One tree is built from ``clk`` at the middle of the south edge. Its wires
+are estimated as M5 (``set_wire_rc -clock -layer M5``), on which it is
+routed, because the platform's clock value has nearly three times the
+resistance of M5. The root buffer is BUFx12f in LVT, and the tree is built
+from BUFx12f, BUFx6f and BUFx4f with a skew limit of 40 ps.
+
+The 28 clock pins of the 19 memories leave the clock net while the tree is
+built, because the tree builder would give them a tree of their own,
+clocked well before the registers. Afterwards each memory gets a twin of
+the leaf buffer that serves the nearest register on the ungated tree, fed
+from the same net and placed at the memory's clock pin. The memory is then
+clocked with the registers, and no register's leaf net carries its pin and
+wire. A first version that hung the pins on those leaf nets made the
+registers on them up to 50 ps late and the register skew 61 ps.
+
+The constraints are then read again with ``::clock_tree_built`` set, so
+that port budgets count from the mean clock arrival, after the wires are
+estimated. Setup and hold are repaired at both corners, hold to a margin of
+12 ps, and the cells are legalized. ``flow/corners.tcl`` loads SS and FF
+views, with the memories' typical views in both. The kit has a second, newer
+FF view of the RVT simple cells, which sign-off does not read, so the flow
+reads the older one.
+
+The table gives the clock at the registers, memories and clock gates left
+out, each register's arrival taken midway between its early and late
+arrival, as sign-off takes it. The targets are an insertion of at most
+350 ps and a skew of at most 80 ps at every corner.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      Tree, SS    Tree, FF    Final, SS   Final, FF
+==========================  ==========  ==========  ==========  ==========
+Mean arrival                269.2 ps    157.0 ps    259.1 ps    150.9 ps
+Latest arrival              283.3 ps    167.2 ps    269.6 ps    160.4 ps
+Register skew               24.0 ps     19.2 ps     22.3 ps     18.5 ps
+==========================  ==========  ==========  ==========  ==========
+
+The tree stage estimates wires from placement, the final stage reads the
+extracted parasitics.
+
+10. Routing
+===========
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7, and M8 and M9
+carry the power mesh alone. Global routing uses 75 % of each layer's tracks. The wires are
+then estimated from the routes, the constraints read again, and setup and
+hold repaired inside an incremental global route. The kit has no antenna
+rules, so the antenna check finds nothing and no repair runs. Detailed
+routing then runs to the end, with the count of violations of each pass in
+``build/flow/route/route.log``.
+
+11. Final views
+===============
+
+The rows are filled with plain filler cells of the three flavours. Decap
+cells are left out, because placed after routing they can break the
+spacing to wires. The database, the DEF and the netlist (without taps and
+fill) are written before extraction, which drops the router's patches.
+Parasitics are extracted with the kit's rules, which serve both corners,
+and the constraints are read after them, so that port budgets count from
+the mean arrival on the extracted wires, as in sign-off.
+
+KLayout streams the DEF with the cells' GDS of the three flavours into
+``build/flow/final/tbu.gds``. The memories have no layout in the kit and
+stay empty (``GDS_ALLOW_EMPTY = fake.*``). ``doc/layout.png`` is drawn by
+OpenROAD from the final DEF without the power mesh and with the clock tree
+as the only wiring.
+
+12. Results
+===========
+
+The figures below come from one run of ``make final`` from synthesis, on
+8 threads. Slack includes the 35 ps setup and 8 ps hold uncertainty and
+the derates. The placed figures have an ideal clock, those of the tree and
+routing stages estimated wires, and the final ones extracted parasitics.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      Placed      Tree        Routed      Final
+==========================  ==========  ==========  ==========  ==========
+Worst setup slack, SS       +27.6 ps    +44.8 ps    +39.5 ps    +58.5 ps
+Worst setup slack, FF                   +230.4 ps   +246.7 ps   +255.5 ps
+Total negative slack        0           0           0           0
+Worst hold slack, SS                    +23.0 ps    +32.3 ps    +32.9 ps
+Worst hold slack, FF                    +12.0 ps    +12.0 ps    +11.1 ps
+Hold buffers added                      3,329       1,887
+Design area                 21,214 um2  21,792 um2  21,969 um2  21,969 um2
+Utilization                 57 %        58 %        59 %        59 %
+Global route overflow                               0
+Router violations                                   0
+Run time                    51 s        62 s        63 s        20 s
+==========================  ==========  ==========  ==========  ==========
+
+Global routing ends without overflow, also against the 75 % capacity.
+The router's wire length is 716,714 um in 989,568 vias. Synthesis takes
+23 s, floorplan, scan swap, taps and grid about 8 s together, detailed
+routing 24 s of the routing stage, the stream about 30 s, the picture 15 s
+and each drop estimate 10 to 11 minutes. Of the 5,216 hold buffers, 3,253
+pad scan paths, where a flop's output feeds the scan input of its
+neighbour directly.
+
+13. Checks
+==========
 
 ``make ci-flow`` fails when ``check_setup`` finds an unconstrained or
 unclocked path, when reading the constraints warns of a name that matches

@@ -41,7 +41,9 @@ connect M8 M9
 
 # ---- Macro grids -------------------------------------------------------------
 
-# Straps across each macro's M4 supply pins, joined to the core's M6 straps.
+# Straps across each macro's M4 supply pins, stacked up to the M8 mesh over
+# the macro. Joined only to the core's M6 straps at its side, a macro drew
+# all its current through two thin straps.
 # The grid's halo is half the rows' so that core straps still reach the
 # rails next to each macro.
 define_pdn_grid -name macros -macro -cells [join $macro_masters |] -halo [expr {$halo / 2}] -grid_over_boundary
@@ -50,6 +52,8 @@ foreach {layer width pitch offset} $macro_straps {
 }
 connect M4 M5
 connect M5 M6
+connect M6 M7
+connect M7 M8
 
 pdngen
 

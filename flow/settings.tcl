@@ -123,16 +123,18 @@ set tap_distance 25.0
 
 # Layer, width, pitch and offset of each set of straps, in um. M8 and M9
 # carry power only and are dense and wide, because the macros alone draw
-# 76 mW.
+# 76 mW. Each macro has its own stack from its M4 pins up to the M8 mesh.
 set core_straps {
-  M5  0.120  10.800  2.700
-  M6  0.288  10.800  2.700
+  M5  0.312  10.800  2.700
+  M6  0.288   5.400  2.700
   M7  0.544  10.800  5.400
-  M8  1.600   5.200  1.000
-  M9  1.600   5.200  1.000
+  M8  2.000   6.000  1.000
+  M9  2.000   6.000  1.000
 }
 set macro_straps {
-  M5  0.120   3.600  1.000
+  M5  0.312   1.800  0.600
+  M6  0.288   2.700  0.500
+  M7  0.544   2.700  1.000
 }
 
 # Cut pitches where the default via arrays break the spacing rules

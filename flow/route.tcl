@@ -1,0 +1,79 @@
+# ============================================================================
+# route.tcl: global route, repair on routes, antennas and detailed route
+# ============================================================================
+
+source flow/settings.tcl
+source flow/reports.tcl
+set stage route
+file mkdir $build/$stage
+set_thread_count $threads
+set started [clock seconds]
+
+read_db $build/cts/$design.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+set_dont_use $layout_dont_use
+
+# M8 and M9 carry the power mesh alone
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ---- Global route ------------------------------------------------------------
+
+# The router writes a congestion report only where it finds congestion
+file delete $build/$stage/congestion.rpt $build/$stage/congestion_repaired.rpt
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $build/$stage/congestion.rpt
+
+# ---- Repair on global routes -------------------------------------------------
+
+# Port budgets follow the mean clock arrival on the routes
+estimate_parasitics -global_routing
+read_sdc constraints/$design.sdc
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 12
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/$stage/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+stage_reports $build/$stage
+
+# ---- Antennas ----------------------------------------------------------------
+
+set antenna_nets [check_antennas -report_file $build/$stage/antenna_global.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas -jumper_only
+}
+
+# ---- Detailed route ----------------------------------------------------------
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route \
+  -output_drc           $build/$stage/drc.rpt \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer    $top_layer
+
+check_antennas -report_file $build/$stage/antenna.rpt
+
+write_db $build/$stage/$design.odb
+write_def $build/$stage/$design.def
+
+set violations 0
+set file [open $build/$stage/drc.rpt]
+while {[gets $file line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $file
+
+set report [open $build/$stage/summary.rpt a]
+puts $report "router violations $violations"
+puts $report "run time [expr {[clock seconds] - $started}] s"
+close $report
