@@ -1,0 +1,484 @@
+# ============================================================================
+# check_buses.tcl: long buses of the routed design against the plan
+# ============================================================================
+
+source flow/settings.tcl
+
+# ============================================================================
+# Buses
+# ============================================================================
+
+# Name, source registers and destination, each a regular expression on the
+# instance or port names of the synthesized netlist
+set buses {
+  Lookup      {^u_xbar\.(g_lookup\[\d\]\.request|lookup_valid)\[}                {cells {^g_bank\[\d\]\.u_tlb_bank\.}}
+  Result      {^g_bank\[\d\]\.u_tlb_bank\.res\[}                                 {cells {^u_xbar\.g_pipe\[\d\]\.completion\[}}
+  Completion  {^u_xbar\.(g_pipe\[\d\]\.completion|comp_valid)\[}                {cells {^u_tracker\.}}
+  Miss        {^u_xbar\.(g_pipe\[\d\]\.completion|comp_valid)\[}                {cells {^u_miss\.}}
+  Fill        {^u_miss\.fill(_valid)?\[}                                        {cells {^g_bank\[\d\]\.u_tlb_bank\.}}
+  Release     {^u_tracker\.u_release\.(g_lane\[\d\]\.out_lane_q|out_valid_q)\[} {ports {^out_(data|valid)\[}}
+  Descriptor  {^u_ingress\.(port_|context_table\[)}                             {cells {^u_expander\.}}
+}
+
+# Registers that a path may cross between source and destination
+set max_stations 2
+
+# Repeater counts may move by 10 % of the plan, and by two cells at least
+set repeater_share 0.10
+set repeater_least 2
+
+# Scan shift and test enables carry no bus data
+set test_pins {SE SI}
+
+# ============================================================================
+# Routed design
+# ============================================================================
+
+set report [open $::env(CHECK_REPORT) w]
+fconfigure $report -buffering line
+proc say {line} {
+  global report
+  puts $line
+  puts $report $line
+}
+
+foreach file [list $::env(CHECK_DATABASE) $::env(CHECK_PARASITICS) $::env(CHECK_PLAN)] {
+  say [format "%-40s %s" $file [clock format [file mtime $file] -format "%Y-%m-%d %H:%M:%S" -gmt 1]]
+}
+say ""
+
+read_db $::env(CHECK_DATABASE)
+source flow/corners.tcl
+read_spef -corner slow $::env(CHECK_PARASITICS)
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---- Netlist -----------------------------------------------------------------
+
+set repeater_masters {}
+foreach cell [get_lib_cells */*] {
+  if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+    dict set repeater_masters [get_name $cell] 1
+  }
+}
+
+proc name_of {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [$master isSequential]}
+}
+
+proc data_inputs {inst} {
+  global test_pins
+  lmap iterm [$inst getITerms] {
+    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni $test_pins ? $iterm : [continue]}
+  }
+}
+
+proc inputs {inst} {
+  lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+proc outputs {inst} {
+  lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    lappend registers $inst [name_of $inst]
+  }
+}
+
+# ---- Wire layers -------------------------------------------------------------
+
+# A point that follows a point, a via or a junction ends a segment on the
+# current layer. A via alone, such as the drop to an M1 pin, is no segment.
+set decoder [odb::dbWireDecoder]
+proc wire_layers {wire} {
+  global decoder
+  set found    {}
+  set previous ""
+  set starts   [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA \
+                  $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_JUNCTION]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {($op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT) && $previous in $starts} {
+      dict set found [[$decoder getLayer] getName] 1
+    }
+    set previous $op
+  }
+  dict keys $found
+}
+
+# ============================================================================
+# Tracing
+# ============================================================================
+
+# Forward from the source nets through logic, stage by stage. A stage ends
+# at registers, and the destination is reached at the first stage that
+# meets one of its pins. Returns the stage, the destination pins met and
+# the stage of each net reached.
+proc forward {source_nets destination} {
+  global max_stations test_pins
+  lassign $destination kind pattern
+  set reached [dict create]
+  set queue   {}
+  foreach net $source_nets {
+    dict set reached $net 0
+    lappend queue $net
+  }
+  for {set stage 0} {$stage <= $max_stations} {incr stage} {
+    set hits    {}
+    set crossed {}
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+      set net [lindex $queue $index]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          if {[[$iterm getMTerm] getName] in $test_pins} continue
+          if {$kind eq "cells" && [regexp $pattern [name_of $inst]]} {
+            lappend hits $iterm
+          } else {
+            dict set crossed $inst 1
+          }
+          continue
+        }
+        foreach output [outputs $inst] {
+          set next [$output getNet]
+          if {$next ne "NULL" && ![dict exists $reached $next]} {
+            dict set reached $next $stage
+            lappend queue $next
+          }
+        }
+      }
+      if {$kind eq "ports"} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "OUTPUT" && [regexp $pattern [$bterm getName]]} {
+            lappend hits $bterm
+          }
+        }
+      }
+    }
+    if {[llength $hits]} {
+      return [list $stage $hits $reached]
+    }
+
+    # Next stage behind the registers met
+    set queue {}
+    foreach inst [dict keys $crossed] {
+      foreach output [outputs $inst] {
+        set next [$output getNet]
+        if {$next ne "NULL" && ![dict exists $reached $next]} {
+          dict set reached $next [expr {$stage + 1}]
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [list none {} $reached]
+}
+
+# Back from the destination pins over the nets reached forward. The nets
+# met form the bus, and registers are crossed only where stations were
+# found.
+proc backward {hits reached source_nets stations} {
+  set bus   [dict create]
+  set queue [lmap hit $hits { $hit getNet }]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set net [lindex $queue $index]
+    if {[dict exists $bus $net] || ![dict exists $reached $net]} continue
+    dict set bus $net 1
+    if {[dict exists $source_nets $net]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![is_register $inst]} {
+        set before [inputs $inst]
+      } elseif {$stations > 0} {
+        set before [data_inputs $inst]
+      } else {
+        continue
+      }
+      foreach input $before {
+        if {[$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  dict keys $bus
+}
+
+# ============================================================================
+# Measurement
+# ============================================================================
+
+set measured [dict create]
+foreach {bus source_pattern destination} $buses {
+  set started [clock milliseconds]
+
+  # Sources and their nets
+  set sources {}
+  foreach {inst name} $registers {
+    if {[regexp $source_pattern $name]} {
+      lappend sources $inst
+    }
+  }
+  set source_nets [dict create]
+  foreach inst $sources {
+    foreach output [outputs $inst] {
+      if {[$output getNet] ne "NULL"} {
+        dict set source_nets [$output getNet] 1
+      }
+    }
+  }
+
+  # Nets between sources and destination
+  lassign [forward [dict keys $source_nets] $destination] stations hits reached
+  set nets [backward $hits $reached $source_nets [expr {$stations eq "none" ? 0 : $stations}]]
+
+  set width 0
+  foreach net $nets {
+    if {[dict exists $source_nets $net]} {
+      incr width
+    }
+  }
+
+  # Stations
+  set stations_found {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [is_register $inst] && ![dict exists $source_nets $net]} {
+        dict set stations_found $inst 1
+      }
+    }
+  }
+
+  # The wires of the bus run from a source register or a station through
+  # repeaters up to the first gate, register or port
+  set in_bus [dict create {*}[concat {*}[lmap net $nets { list $net 1 }]]]
+  set wires  {}
+  foreach inst [concat $sources [dict keys $stations_found]] {
+    foreach output [outputs $inst] {
+      if {[dict exists $in_bus [$output getNet]]} {
+        lappend wires [$output getNet]
+      }
+    }
+  }
+  set repeaters 0
+  for {set index 0} {$index < [llength $wires]} {incr index} {
+    foreach iterm [[lindex $wires $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![dict exists $repeater_masters [[$inst getMaster] getName]]} continue
+      foreach output [outputs $inst] {
+        set next [$output getNet]
+        if {[dict exists $in_bus $next] && $next ni $wires} {
+          lappend wires $next
+          incr repeaters
+        }
+      }
+    }
+  }
+
+  # Layers and lengths
+  set layers  {}
+  set length  0
+  set longest 0
+  foreach net $wires {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach layer [wire_layers $wire] {
+      dict set layers $layer 1
+    }
+    incr length [$wire getLength]
+    set longest [expr {max($longest, [$wire getLength])}]
+  }
+  set levels [lmap layer [dict keys $layers] { list [[$tech findLayer $layer] getRoutingLevel] $layer }]
+  set layers [lmap level [lsort -integer -index 0 $levels] { lindex $level 1 }]
+
+  # Worst setup path at SS, hop by hop where there are stations
+  set from [lmap inst [concat $sources [dict keys $stations_found]] { sta::db_to_sta_inst $inst }]
+  set to {}
+  foreach hit $hits {
+    if {[string match *dbBTerm* $hit]} {
+      lappend to {*}[get_ports [$hit getName]]
+    } else {
+      lappend to [sta::db_to_sta_pin $hit]
+    }
+  }
+  foreach inst [dict keys $stations_found] {
+    foreach iterm [data_inputs $inst] {
+      lappend to [sta::db_to_sta_pin $iterm]
+    }
+  }
+  set slack    none
+  set endpoint none
+  if {[llength $from] && [llength $to]} {
+    foreach path [find_timing_paths -path_delay max -from $from -to $to -scenes slow -sort_by_slack -group_path_count 1] {
+      set value [get_property $path slack]
+      if {$slack eq "none" || $value < $slack} {
+        set slack    $value
+        set endpoint [get_full_name [get_property $path endpoint]]
+      }
+    }
+  }
+
+  dict set measured $bus [dict create \
+    sources [llength $sources] width $width stations $stations layers $layers repeaters $repeaters \
+    slack $slack endpoint $endpoint nets [llength $wires] sinks [llength $hits] \
+    length [expr {double($length) / $dbu}] longest [expr {double($longest) / $dbu}] \
+    seconds [expr {([clock milliseconds] - $started) / 1000.0}]]
+}
+
+# ---- Measured figures --------------------------------------------------------
+
+# In the form of the plan's table. Slack is rounded down, so that a plan
+# copied from it holds.
+proc slack_text {slack} {
+  if {$slack eq "none"} {
+    return none
+  }
+  format "%+.1f ps" [expr {floor($slack * 10) / 10}]
+}
+
+set rule "===========  =====  ========  =======================  =========  ==========="
+say "Measured"
+say ""
+say $rule
+say [format "%-11s  %-5s  %-8s  %-23s  %-9s  %s" Bus Width Stations Layers Repeaters "Slack at SS"]
+say $rule
+dict for {bus figures} $measured {
+  dict with figures {
+    say [format "%-11s  %-5s  %-8s  %-23s  %-9s  %s" $bus $width $stations [join $layers " "] $repeaters [slack_text $slack]]
+  }
+}
+say $rule
+say ""
+say [format "%-11s  %7s  %5s  %5s  %10s  %11s  %6s" Bus Sources Pins Nets "Wire, um" "Longest, um" Time]
+dict for {bus figures} $measured {
+  dict with figures {
+    say [format "%-11s  %7d  %5d  %5d  %10.0f  %11.1f  %5.1fs" $bus $sources $sinks $nets $length $longest $seconds]
+  }
+}
+say ""
+dict for {bus figures} $measured {
+  say [format "%-11s  worst path ends at %s" $bus [dict get $figures endpoint]]
+}
+say ""
+
+# ============================================================================
+# Plan
+# ============================================================================
+
+# The table of the plan whose header holds Width and Stations. Columns are
+# cut at the rules, and a row with an empty first column continues the one
+# above it.
+proc plan_table {file} {
+  set lines [split [read [set channel [open $file]]] "\n"]
+  close $channel
+  set rules {}
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {[regexp {^=+( +=+)+ *$} [lindex $lines $index]]} {
+      lappend rules $index
+    }
+  }
+  foreach {top under bottom} $rules {
+    if {$bottom eq ""} break
+    set starts {}
+    foreach match [regexp -all -inline -indices {=+} [lindex $lines $top]] {
+      lappend starts [lindex $match 0]
+    }
+    set cut {}
+    for {set index 0} {$index < [llength $starts]} {incr index} {
+      set end [expr {$index + 1 < [llength $starts] ? [lindex $starts $index+1] - 1 : "end"}]
+      lappend cut [list [lindex $starts $index] $end]
+    }
+    set header [lmap range $cut { string trim [string range [lindex $lines $top+1] {*}$range] }]
+    if {"Width" ni $header || "Stations" ni $header} continue
+    set rows {}
+    for {set index [expr {$under + 1}]} {$index < $bottom} {incr index} {
+      set cells [lmap range $cut { string trim [string range [lindex $lines $index] {*}$range] }]
+      if {[lindex $cells 0] eq "" && [llength $rows]} {
+        set last [lindex $rows end]
+        set rows [lreplace $rows end end [lmap old $last new $cells { string trim "$old $new" }]]
+      } elseif {[join $cells ""] ne ""} {
+        lappend rows $cells
+      }
+    }
+    return [list $header $rows]
+  }
+  error "check_buses: no bus table in $file"
+}
+
+set failures 0
+proc check {ok message} {
+  global failures
+  if {$ok} {
+    say "pass  $message"
+  } else {
+    say "FAIL  $message"
+    incr failures
+  }
+}
+
+lassign [plan_table $::env(CHECK_PLAN)] header rows
+set planned [dict create]
+foreach row $rows {
+  dict set planned [lindex $row 0] [dict create \
+    width     [lindex $row [lsearch $header Width]] \
+    stations  [lindex $row [lsearch $header Stations]] \
+    layers    [lindex $row [lsearch $header Layers]] \
+    repeaters [lindex $row [lsearch $header Repeaters]] \
+    slack     [lindex $row [lsearch -glob $header Slack*]]]
+}
+
+# ---- Comparison --------------------------------------------------------------
+
+foreach bus [dict keys $planned] {
+  check [dict exists $measured $bus] "$bus: a bus of the design"
+}
+
+dict for {bus figures} $measured {
+  if {![dict exists $planned $bus]} {
+    check 0 "$bus: a row in the plan"
+    continue
+  }
+  set plan [dict get $planned $bus]
+
+  check [expr {[dict get $figures width] == [dict get $plan width]}] \
+    "$bus: width [dict get $figures width], plan [dict get $plan width]"
+  check [expr {[dict get $figures stations] eq [dict get $plan stations]}] \
+    "$bus: stations [dict get $figures stations], plan [dict get $plan stations]"
+
+  set outside [lmap layer [dict get $figures layers] { expr {$layer ni [dict get $plan layers] ? $layer : [continue]} }]
+  check [expr {[llength $outside] == 0}] \
+    "$bus: layers [dict get $figures layers], plan [dict get $plan layers]"
+
+  set repeaters [dict get $figures repeaters]
+  set allowed   [expr {max($repeater_least, $repeater_share * [dict get $plan repeaters])}]
+  check [expr {abs($repeaters - [dict get $plan repeaters]) <= $allowed}] \
+    [format "%s: %d repeaters, plan %d within %.0f" $bus $repeaters [dict get $plan repeaters] $allowed]
+
+  set slack      [dict get $figures slack]
+  set plan_slack [lindex [dict get $plan slack] 0]
+  check [expr {$slack ne "none" && [string is double -strict $plan_slack] && $slack >= $plan_slack && $slack >= 0}] \
+    "$bus: worst slack at SS [slack_text $slack], plan [dict get $plan slack]"
+}
+
+close $report
+if {$failures} {
+  puts "check_buses: $failures checks fail"
+  exit 1
+}
+puts "check_buses: all checks pass"
