@@ -71,13 +71,13 @@ The table below gives the figures of the current layout.
 ===========  =====  ========  =======================  =========  ===========
 Bus          Width  Stations  Layers                   Repeaters  Slack at SS
 ===========  =====  ========  =======================  =========  ===========
-Lookup       156    0         M2 M3 M4 M5 M6 M7        162        +628.0 ps
-Result       124    0         M2 M3 M4 M5 M6 M7        190        +495.6 ps
-Completion   264    0         M2 M3 M4 M5 M6 M7        596        +131.0 ps
-Miss         192    0         M2 M3 M4 M5 M6 M7        644        +74.6 ps
-Fill         276    0         M2 M3 M4 M5 M6 M7        308        +241.5 ps
-Release      292    0         M2 M3 M4 M5 M6 M7        584        +257.0 ps
-Descriptor   254    0         M2 M3 M4 M5 M6 M7        255        +65.3 ps
+Lookup       156    0         M2 M3 M4 M5 M6 M7        176        +603.2 ps
+Result       124    0         M2 M3 M4 M5 M6 M7        186        +483.6 ps
+Completion   264    0         M2 M3 M4 M5 M6 M7        622        +169.5 ps
+Miss         192    0         M2 M3 M4 M5 M6 M7        616        +83.4 ps
+Fill         276    0         M2 M3 M4 M5 M6 M7        328        +244.9 ps
+Release      292    0         M2 M3 M4 M5 M6 M7        584        +238.4 ps
+Descriptor   254    0         M2 M3 M4 M5 M6 M7        253        +103.6 ps
 ===========  =====  ========  =======================  =========  ===========
 
 The worst lookup path ends at the address pin of a way macro, whose view
