@@ -371,6 +371,22 @@ and each drop estimate 10 to 11 minutes. Of the 5,216 hold buffers, 3,253
 pad scan paths, where a flop's output feeds the scan input of its
 neighbour directly.
 
+Sign-off's slack, clocks, electrical and routing checks pass on the final
+DEF, in a run of 52 minutes. The table gives its figures.
+
+==================================  ============
+Figure (sign-off)                   Value
+==================================  ============
+Worst setup slack, SS               +64.8 ps
+Worst hold slack, FF                +10.4 ps
+Mean clock arrival, SS              261 ps
+Mean clock arrival, FF              152 ps
+Register skew, worst corner         21.8 ps
+Port registers from the mean        9.8 ps
+Clock slew, TT                      31 ps
+Router violations                   0
+==================================  ============
+
 13. Checks
 ==========
 
