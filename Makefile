@@ -376,3 +376,17 @@ bus-check:
 	$(ROUTED) CHECK_PLAN=doc/bus_plan.rst CHECK_REPORT=$(PHYS)/bus/buses.rpt \
 	  $(call layout,$(PHYS)/bus,scripts/check_buses.tcl) || (cat $(PHYS)/bus/buses.rpt; exit 1)
 	cat $(PHYS)/bus/buses.rpt
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: signoff
+
+# The whole sign-off of the final layout, then the project's own checks of
+# what it does not measure
+signoff: final
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) sim-checks clock-check vt-check bus-check || status=1; \
+	exit $$status

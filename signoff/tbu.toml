@@ -2,7 +2,7 @@
 # tbu.toml: sign-off configuration of the tbu block
 # ============================================================================
 
-include = "signoff/tbu.limits.toml"
+include = ["signoff/tbu.limits.toml", "signoff/tbu_sources.toml"]
 design  = "design.json"
 
 [files]
