@@ -19,7 +19,7 @@ SETTINGS := flow/settings.tcl flow/libraries.tcl tools/tools.mk
 EQUIVALENCE_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final image sources ir ir-final ci-flow equivalence early check-floorplan FORCE
+.PHONY: synth floorplan place cts route final image sources ir ir-final ci-flow equivalence early check-floorplan views FORCE
 
 synth:     $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOW)/floorplan/$(DESIGN).odb
@@ -131,6 +131,35 @@ $(FLOW)/final/$(DESIGN).gds: $(FLOW)/final/$(DESIGN).odb
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def -rd in_files="$(CELL_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; exit 1)
+
+# ---- Hand-off views ----------------------------------------------------------
+
+# One layout session for each corner's timing view; the slow one also writes
+# the abstract and the pin order. The folder build/views/tbu collects what a
+# parent needs: GDS, abstract, timing views, netlist, parasitics, constraints
+# and pin order. The pin order is also committed as doc/pin_order.csv.
+VIEWS := build/views
+
+define timing_view
+$(VIEWS)/$(1)/inputs.sha256: $(FLOW)/final/$(DESIGN).odb $(FLOW)/final/$(DESIGN).spef $(SDC) flow/views.tcl $(SETTINGS) FORCE
+	$$(stamp)
+
+$(VIEWS)/$(1)/$(DESIGN)_$(1).lib: $(VIEWS)/$(1)/inputs.sha256
+	VIEW_CORNER=$(1) VIEW_FOLDER=$$(@D) $$(call layout,$$(@D),flow/views.tcl)
+endef
+$(foreach corner,slow fast,$(eval $(call timing_view,$(corner))))
+
+$(VIEWS)/slow/$(DESIGN).lef $(VIEWS)/slow/$(DESIGN)_pins.csv: $(VIEWS)/slow/$(DESIGN)_slow.lib
+
+views: $(VIEWS)/slow/$(DESIGN)_slow.lib $(VIEWS)/fast/$(DESIGN)_fast.lib $(FLOW)/final/$(DESIGN).gds
+	rm -rf $(VIEWS)/$(DESIGN)
+	mkdir -p $(VIEWS)/$(DESIGN)
+	cp $(FLOW)/final/$(DESIGN).gds $(FLOW)/final/$(DESIGN).v $(FLOW)/final/$(DESIGN).spef $(VIEWS)/$(DESIGN)/
+	cp $(VIEWS)/slow/$(DESIGN).lef $(VIEWS)/slow/$(DESIGN)_pins.csv $(VIEWS)/slow/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)/
+	cp $(VIEWS)/fast/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)/
+	cp $(SDC) $(VIEWS)/$(DESIGN)/
+	cp $(VIEWS)/slow/$(DESIGN)_pins.csv doc/pin_order.csv
+	ls -l $(VIEWS)/$(DESIGN)
 
 # ---- Picture -----------------------------------------------------------------
 

@@ -339,6 +339,23 @@ stay empty (``GDS_ALLOW_EMPTY = fake.*``). ``doc/layout.png`` is drawn by
 OpenROAD from the final DEF without the power mesh and with the clock tree
 as the only wiring.
 
+``make views`` collects the hand-off views of the block in
+``build/views/tbu``: the GDS, the netlist and the parasitics above, the
+constraints, an abstract (``tbu.lef``), a timing view for each corner
+(``tbu_slow.lib``, ``tbu_fast.lib``) and the pin order (``tbu_pins.csv``,
+also committed as ``doc/pin_order.csv``). ``flow/views.tcl`` writes each
+timing view in a session of its own with only that corner's libraries
+loaded, since with both corners loaded the fast view would take the slow
+clock-to-output delays and hide hold misses at the parent. The views use
+the functional mode's constraints without ``set_driving_cell``: a timing
+model would add the driving cell's delay to every arc from an input, which
+the parent's own driver already gives. The pin order lists every signal
+port by edge, west and east from south to north, south and north from west
+to east, with its layer and centre.
+
+The block is one flat level, so there is no hierarchy across which flat
+timing would be needed: sign-off times the whole block at once.
+
 12. Results
 ===========
 
