@@ -412,10 +412,11 @@ bus-check:
 
 .PHONY: signoff
 
-# The whole sign-off of the final layout, then the project's own checks of
-# what it does not measure
-signoff: final
+# The hand-off views and the whole sign-off of the final layout, whose
+# figures go to runs/signoff.csv, then the project's own checks of what it
+# does not measure
+signoff: views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml --record || status=1; \
 	$(MAKE) sim-checks clock-check vt-check bus-check || status=1; \
 	exit $$status

@@ -124,6 +124,17 @@ if {$width < $least} {
 set width  [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($width / $aspect / $row_height) * $row_height}]
 
+# ---- Frozen outline ------------------------------------------------------------
+
+# The outline was frozen with the RTL at the size that the frozen RTL's
+# netlist gives above. The sizing now only reports what the netlist would
+# ask for; the core stays as frozen, and the floorplan check holds the
+# utilization within 1 % of the target.
+set frozen_core {244.566 153.090}
+puts [format "floorplan: the netlist asks for a core of %.3f x %.3f um; the frozen core is %.3f x %.3f um" \
+  $width $height {*}$frozen_core]
+lassign $frozen_core width height
+
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_margin + $width}]
