@@ -247,9 +247,10 @@ equivalence: $(EQUIV)/pass
 
 .PHONY: bench check-lanes test
 
-# Lock, design description, every bench run on the RTL and the mutant draw
+# Lock, design description, every bench run on the RTL, the mutant draw and,
+# from RTL freeze on, line and branch coverage
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # LANES other than 4 must stop elaboration; the top without its guard must
 # make the check fail
