@@ -40,8 +40,9 @@ R7     high      Static drop over 3% with one source a bump.     16 um pads at a
                                                                  each pad, and a dense M8 and M9 mesh.           grid
 R8     medium    Register-file macros faced the outline or a     Facing pairs across 14 um channels, R0 or MY    Floorplan check in CI (pin sides and
                  neighbour's back and did not fit.               only.                                           orientation); global-route overflow
-R9     medium    Edge 2 (pick, slot select, add, split) took     Pick registered a cycle ahead, stride multiples Placed expander paths; ``test=latency``
-                 about 1,320 ps against 1,176 ps.                at decode, no stream picked twice in a row.
+R9     medium    Edge 2 (pick, slot select, add, split) took     Pick registered a cycle ahead, stride           Placed expander paths; ``test=latency``
+                 about 1,320 ps against 1,176 ps.                multiples at decode, no stream picked twice
+                                                                 in a row.
 R10    medium    LANES other than 4 breaks the tracker banking.  LANES = 4 only; the top refuses other values.   Elaboration with LANES = 3 fails
 S1     high      An old translation in the output register       An invalidate-complete record on lane 0,        ``test=invalidate``
                  leaves after the invalidate seems complete.     behind every picked translation; a page may be

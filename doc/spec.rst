@@ -364,8 +364,10 @@ the first global placement. One clock on one edge needs no lockup latch.
 =======
 
 The plan estimated 50,000 cells and 7,000 um2 of cells at ``LANES`` = 4.
-The first synthesis of the whole RTL at SS, with registers and clock gates
-kept, gives the figures below, and the planned size is corrected to them.
+Synthesis of the whole RTL at SS, with registers and clock gates kept,
+gives the figures below, and the planned size is corrected to them. The
+block figures are those of the frozen RTL; the unit figures come from the
+first synthesis runs.
 ``LANES`` stays at 4: it is the only value the tracker supports, and 3
 lanes would cut the peak below the three translations a cycle that the
 workload needs. Nothing was padded or removed to move the count.
@@ -378,7 +380,7 @@ miss                   about 19k   merge compares, outcome reads, LRU
 expander and ingress   about 15k   32 descriptor slots, edge-2 adders
 xbar                   about 10k   four lane queues, grant, lane pipes
 IOTLB banks            about 8k    LRU bits, fill sequencing, compare
-Block                  73,437      15,749 registers, 10,438 um2 of cells
+Block                  73,205      15,749 registers, 10,438 um2 of cells
 =====================  ==========  =========================================
 
 Unit figures come from synthesis of each unit alone and add up to more than
@@ -387,12 +389,26 @@ the block, where synthesis shares logic across units.
 9. Floorplan
 ============
 
-The core is sized from the synthesized cell area and the 8,997 um2 of
-macros at 52% utilization and an aspect ratio of 1.6, giving a die of
-246.7 x 155.3 um for the current RTL. It is frozen with the RTL. The 19
+The core was sized from the synthesized cell area and the 8,997 um2 of
+macros at 52% utilization and an aspect ratio of 1.6. The outline is frozen
+with the RTL at the figures below. The 19
 macros stand in two rows flush with the north and south core edges, in
 facing pairs (west macro MY, east macro R0) across 14 um channels, so that
 their M4 pins face the logic between them.
+
+The frozen outline is given below.
+
+========================  ======================
+Item                      Value
+========================  ======================
+Die                       246.726 x 155.250 um
+Die area                  38,304 um2
+Core                      244.566 x 153.090 um
+Core area                 37,441 um2
+Utilization, floorplan    51.9 %
+========================  ======================
+
+The macro rows are given below.
 
 =======  ===========================================================
 Row      Macros, west to east
@@ -410,3 +426,14 @@ its middle. The logic fills the band between the rows with data flowing
 west to east. Signals use M1 to M7; M8 and M9 carry power only. The
 physical flow description gives the grid, the pin rules and the scan
 chains.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit 76b54ed, the last change to ``rtl/``, together
+with the outline of section 9. The whole sign-off run R09 found no miss in
+the RTL: the bench passes on the RTL, the synthesized netlist and the final
+netlist, equivalence holds, and coverage reaches 99.4 % of lines and
+99.1 % of branches. A later change to ``rtl/`` needs a reason from a
+sign-off report, a review finding or a failing test, and is recorded with
+that reason in ``runs/``.

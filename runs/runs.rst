@@ -6,16 +6,18 @@ Each row is one run that decided something, with its record. Slack is at
 SS unless marked, in ps; hold is the worst hold slack over SS and FF; area
 is the standard-cell design area reported by the layout tool.
 
-=====  ===================  =========  ========  ========  =======  ========  =====  ===========  ======================================
-Run    Stage reached        WNS        TNS       Hold      Overflow  DRC       Area   Cells        Record
-=====  ===================  =========  ========  ========  =======  ========  =====  ===========  ======================================
-R01    synthesis            -154 (est)                                         20634  84,280       r01_first_synthesis.rst
-R02    placement            -65.1      -3,235                                  21909               r02_placement.rst
-R02b   placement (repair)   +8.8       0                                       21871               r02_placement.rst
-R02c   placement            +29.4      0                   0                   21222  73,437       r02_placement.rst
-R03    bench (workload)                                                                             r03_workload.rst
-R04    placement            +27.6      0                   0                   21214  73,437       doc/flow.rst, section 12
-R05    clock tree           +44.8      0         +12.0     0                   21792               doc/flow.rst, section 12
-R06    routing              +39.5      0         +12.0     0        0          21969               doc/flow.rst, section 12
-R07    final, sign-off      +64.8      0         +10.4              0          21969               doc/flow.rst, section 12
-=====  ===================  =========  ========  ========  =======  ========  =====  ===========  ======================================
+====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================
+Run   Stage reached       WNS         TNS     Hold   Overflow  DRC  Area   Cells   Record
+====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================
+R01   synthesis           -154 (est)                                20634  84,280  r01_first_synthesis.rst
+R02   placement           -65.1       -3,235                        21909          r02_placement.rst
+R02b  placement (repair)  +8.8        0                             21871          r02_placement.rst
+R02c  placement           +29.4       0              0              21222  73,437  r02_placement.rst
+R03   bench (workload)                                                             r03_workload.rst
+R04   placement           +27.6       0              0              21214  73,437  doc/flow.rst, section 12
+R05   clock tree          +44.8       0       +12.0  0              21792          doc/flow.rst, section 12
+R06   routing             +39.5       0       +12.0  0         0    21969          doc/flow.rst, section 12
+R07   final, sign-off     +64.8       0       +10.4            0    21969          doc/flow.rst, section 12
+R08   mutant draw                                                                  r08_mutants.rst
+R09   whole sign-off      +64.8       0       +10.4            0    21969  73,205  r09_signoff.rst
+====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================

@@ -10,48 +10,52 @@ SRAM macros.
 
 ![Routed layout of tbu](doc/layout.png)
 
-The block is not signed off. The status of every target is given below.
+The block is not yet signed off: the whole sign-off run R09 failed one
+check (`structure`), which has since been fixed; the run that confirms it
+is recorded below once it has ended.
 
 ## Targets and results
 
-The figures below come from the commit that adds this table. Timing is at
-SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates and
-35/8 ps uncertainty; macro paths rest on typical-only views and are
-estimates.
+The figures below come from the whole sign-off run R09 on the final layout
+(runs/r09_signoff.rst) unless another run is named. Timing is at SS
+(0.63 V, 100 C) for setup and at SS, TT and FF for hold, with extracted
+parasitics, 5% derates and 35/8 ps uncertainty; macro paths rest on
+typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) | setup +64.8 ps at SS, final layout | sign-off subset run (slack, clocks, electrical, routing) |
-| Hold, SS and FF | >= 0 | +10.4 ps at FF | same |
+| Clock | 850 MHz (1.176 ns) | setup +64.8 ps at SS (func), +6.42 ns in shift | R09 |
+| Hold, every corner and mode | >= 0 | +10.4 ps at FF, +32.5 ps at SS | R09 |
 | Insertion delay | <= 350 ps | 302.5 ps SS, 172.1 ps FF (latest sink, memories included) | `make clock-check` |
-| Skew | <= 80 ps | 55.2 ps SS, 30.2 ps FF over every sink; 21.8 ps over registers (sign-off) | `make clock-check`, sign-off subset |
-| Sustained hit-only workload | >= 3,000 per 1,000 cycles | 3,977 (RTL) | bench `test=workload` under `make bench` |
-| IOTLB hit latency | <= 10 cycles | 9 (RTL); not yet measured on the final netlist | bench `test=latency` |
-| Static drop per rail | <= 3% | 2.40% VDD, 2.54% VSS (estimate, TT, 20% activity) | `make ir-final` |
+| Skew | <= 80 ps | 55.2 ps SS, 30.2 ps FF over every sink; 21.8 ps over registers, port registers within 9.8 ps of the mean | `make clock-check`, R09 |
+| Sustained hit-only workload | >= 3,000 per 1,000 cycles | 3,977 on RTL, synthesized and final netlists | R09 (bench, gate simulation) |
+| IOTLB hit latency | <= 10 cycles | 9 on RTL and on the final netlist | R09 (bench, gate simulation) |
+| Static drop per rail | <= 3% | 2.53% VDD, 2.14% VSS (workload activity, pad feed points) | R09 |
+| Power | none stated | 157.6 mW at TT on the workload, 142.6 mW of it the memory estimates | R09 |
 | SLVT share | <= 32% of cells | 4.1% | `make vt-check` |
-| Starting utilization | 52% | 51.9% at the floorplan, 59% routed | `make vt-check`, final report |
-| Signal layers | M1 to M7 | M2 to M7 used, no routing violations | sign-off subset (routing), `make bus-check` |
-| Cells | estimate 50,000, ceiling 100,000 | 73,437 after synthesis (LANES = 4) | `make synth` |
-| Die | 1.6 wide as tall | 246.7 x 155.3 um | `make floorplan` |
-| Scan | 16 chains, full scan | 16 chains of 984 or 985 flops, shift passes | `make scan-check` |
-| Equivalence | proved | placed netlist equal to the RTL | `make equivalence` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` |
+| Starting utilization | 52% | 51.9% at the floorplan, 58.7% in the final layout | `make vt-check`, R09 |
+| Outline | fixed at RTL freeze | 246.726 x 155.250 um (38,304 um2) | `make floorplan` |
+| Signal layers | M1 to M7 | M2 to M7 used; no opens, shorts or router violations | R09 |
+| DRC, LVS | clean | pass (80 of 400 windows; LVS by tracing, the kit has no deck) | R09 |
+| Cells | estimate 50,000, ceiling 100,000 | 73,205 standard cells and 19 memories (LANES = 4) | `make synth`, R09 |
+| Scan | 16 chains, full scan | 16 chains of 984 or 985 flops, shift passes on the final netlist | `make scan-check` |
+| Equivalence | proved | RTL to synthesized and final netlists | R09, `make equivalence` |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | R09 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R09 |
 | Bus plan | agrees with the layout | 7 buses, no station, all pass | `make bus-check` |
 
 ## Status
 
-The RTL, the testbench, the constraints and the flow to GDS exist at full
-size. `make test` (CI) passes: lock, design, the twelve bench runs, the
-mutant draw, the LANES check, the flow through placement with its checks,
-equivalence of the placed netlist, sign-off's early run and the floorplan
-check. The routed layout has passed sign-off's slack, clocks, electrical
-and routing checks in a subset run; the whole sign-off (gate simulation,
-coverage, equivalence of the final netlist, power and drop at the
-workload's activity, DRC, LVS) has not been run yet, so the block is not
-signed off and no pending list is claimed. Hit latency on the final
-netlist, the hand-off views (LEF, Liberty, pin order) and RTL freeze are
-also still open. The physical flow description and the run records in
-`runs/` give the history and the open points.
+The RTL is frozen at commit 76b54ed with the outline above (specification,
+section 10). The whole sign-off run R09 passed 27 checks and failed
+`structure`, because the constant AXI attributes and the unused input bits
+were not listed; they now are, with their reasons, and the structure check
+passes alone. The project's own checks pass, each after failing on its bad
+case (doc/checks.rst). `make test` (CI) runs lock, design, the twelve
+bench runs, the mutant draw and coverage, the LANES check, the flow
+through placement with its checks, equivalence of the placed netlist,
+sign-off's early run and the floorplan check. Five mutants survive and are
+listed in runs/r08_mutants.rst.
 
 ## Use
 
@@ -64,9 +68,10 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: lock, design, the twelve bench runs and the mutant draw; the LANES check; synthesis through placement with its checks; equivalence of the placed netlist; sign-off's early run; the floorplan check |
+| `make test` | The CI test: lock, design, the twelve bench runs, the mutant draw and coverage; the LANES check; synthesis through placement with its checks; equivalence of the placed netlist; sign-off's early run; the floorplan check |
 | `make final` | Clock tree, routing and the merged GDS |
-| `make signoff` | Every level from a clean checkout to GDS, then the whole sign-off and the project's own checks |
+| `make views` | Hand-off views in build/views/tbu: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC and pin order (also doc/pin_order.csv) |
+| `make signoff` | Every level from a clean checkout to GDS and the views, then the whole sign-off (figures to runs/signoff.csv) and the project's own checks |
 | `make model` | The protocol model checks (needs the `rumur` package; not in CI) |
 
 ## Documents
