@@ -386,3 +386,42 @@ place a link isolator, outside the block's reset, on each of these three
 ports. It holds an offered request stable until it is accepted and discards
 the response if it falls in the quiet period; the page-request isolator
 simply completes the offered request.
+
+11. Integration
+===============
+
+Every port is registered inside the block. The parent must give each
+interface the budget below, measured from the block's clock arrival at its
+port registers, which the block holds within 9.8 ps of their mean (run
+R09). The budget is the time that the block's own logic and wires may take
+between the pin and the port register, so the parent keeps the rest of the
+period.
+
+==============================  ========  ==========================
+Ports                           Edge      Budget inside the block
+==============================  ========  ==========================
+``desc_*``                      West      530 ps
+``out_*``                       East      590 ps
+``axi_*``                       East      640 ps
+``ptw_*``, ``pri_*``            North     640 ps
+``rst_n``, ``scan_*``           South     640 ps
+==============================  ========  ==========================
+
+The block's clock tree starts at ``clk`` in the middle of the south edge.
+Its mean arrival at the port registers is given below (run R09), and the
+parent balances its own tree against it.
+
+=======  ==============
+Corner   Mean arrival
+=======  ==============
+SS       260.9 ps
+TT       191.2 ps
+FF       152.1 ps
+=======  ==============
+
+The inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and the outputs
+with a 5 fF load. The timing views of the block leave the driver out, so
+that the parent's own driver is counted once. ``make views`` writes the
+views and ``doc/pin_order.csv`` gives every signal pin's edge, layer and
+position. The block is fed from the chip's bump pads, 16 um square on a
+40 um pitch centred on the die, through the M9 straps of its own grid.
