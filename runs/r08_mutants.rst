@@ -12,15 +12,49 @@ unit's outcome (``test=context``, contexts that differ in one bit) and the
 access kind of tracker entry stream 8, slot 2 (``test=perm``). Five still
 survive, and are listed here as weaknesses of the bench:
 
-==========================  ===============================================================
-Survivor                    Why no port-level test sees it
-==========================  ===============================================================
-Expander pick count, bit 1  Shortens picks only near 12 entries in use, while a lone stream
-                            needs about 7 to 9 in flight to release one a cycle
-Tracker reissue offer mask  Changes only the order of reissues, which the specification
-                            leaves free
-Miss verdict tree term      Changes which miss-table entry (and ID) a miss takes; results
-                            and limits stay correct
-Fill handshake, bank 1 (2)  Port traces identical, or releases moved by a few cycles; the
-                            specification states no miss-latency bound to test against
-==========================  ===============================================================
+==================================  ======================================================================
+Survivor                            Why no port-level test sees it
+==================================  ======================================================================
+Expander pick count, bit 1          Only the order of some leaf reads changes, in the workload, walk,
+                                    invalidate and mix runs; the workload stays at 3,977 and the hit
+                                    latency at 9. A pick at 12 or 13 entries in use makes fewer
+                                    translations, which the specification allows (at most LANES, and no
+                                    more than the free entries), and a lone stream needs only about 9 to
+                                    11 entries in flight to release one a cycle
+Tracker reissue offer mask          Some outputs move by a cycle and some fetches change order (walk and
+                                    backpressure runs). The specification sets no order and no progress
+                                    bound for reissues, so this is a reordering that it allows
+Miss verdict tree term              Changes which free miss-table entry, and so which AXI ID, a miss
+                                    takes, and the order of fetches. The specification fixes the ID to the
+                                    entry but not the choice of entry; per-stream limits and totals stay
+                                    correct, also in the stream-pair case
+Fill handshake, bank 1, stuck at 1  No port event differs in any of the twelve runs, compared with the
+                                    model's port trace. The proof that it changes no output did not
+                                    finish, so it stays a survivor
+Fill handshake, bank 1, inverted    Some leaf reads and releases move one cycle later: done comes later,
+                                    never early, so the fill-reaction and fill-scrub cases see nothing.
+                                    The specification states no miss-latency bound to test against
+==================================  ======================================================================
+
+A second round added three directed cases that check rules of the
+specification which these mutants could break, and which pass on the RTL:
+
+* ``test=replay``, fill reaction: twelve pages of one IOTLB bank wait on
+  walks answered one a cycle, so their fills queue; another stream's
+  element sent once the page's first element has left must hit, with no
+  second walk or leaf read.
+* ``test=replay``, fill scrub: the same pages with an invalidate waiting
+  behind the walks and the page table changed before they are answered;
+  after the invalidate-complete record every page must be walked again and
+  return its new page number.
+* ``test=missfull``, stream pairs: with 6 or 8 miss-table entries freed,
+  two streams missing together never hold more than four entries each and
+  end holding every free entry, up to eight.
+
+The draw after this round still caught 27 of 30 and 18 of 20, with the same
+five survivors, and one more control mutant was proved to change no output.
+The cases stay in, because they test stated rules. They add about 2,700
+cycles to the missfull and replay runs, and the twelve runs still take
+about 6 s together. One weakness was found in an older case: the retry-order
+case in ``test=missfull`` cannot fail on order, because each waiting stream
+has only one element and leaves once served.
