@@ -388,8 +388,10 @@ and each drop estimate 10 to 11 minutes. Of the 5,216 hold buffers, 3,253
 pad scan paths, where a flop's output feeds the scan input of its
 neighbour directly.
 
-Sign-off's slack, clocks, electrical and routing checks pass on the final
-DEF, in a run of 52 minutes. The table gives its figures.
+The whole sign-off passes on the final layout (run R10, 65 minutes on 8
+cores, after R09 had failed only the structure check). The table gives its
+figures, which R07, a subset run of the slack, clocks, electrical and
+routing checks, had given first.
 
 ==================================  ============
 Figure (sign-off)                   Value
@@ -402,7 +404,13 @@ Register skew, worst corner         21.8 ps
 Port registers from the mean        9.8 ps
 Clock slew, TT                      31 ps
 Router violations                   0
+Static drop, VDD / VSS              2.53 % / 2.14 %
+Power, TT, workload                 157.6 mW
 ==================================  ============
+
+A clean checkout rebuilds the same layout: ``make views`` from an empty
+build folder, on 8 threads, took 3 min 50 s and gave a final DEF, netlists
+and views equal byte for byte to those of R10.
 
 13. Checks
 ==========

@@ -20,4 +20,5 @@ R06   routing             +39.5       0       +12.0  0         0    21969       
 R07   final, sign-off     +64.8       0       +10.4            0    21969          doc/flow.rst, section 12
 R08   mutant draw                                                                  r08_mutants.rst
 R09   whole sign-off      +64.8       0       +10.4            0    21969  73,205  r09_signoff.rst
+R10   whole sign-off      +64.8       0       +10.4            0    21969  73,205  r10_signoff.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================

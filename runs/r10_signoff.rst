@@ -1,0 +1,37 @@
+======================================
+R10: whole sign-off after the R09 fix
+======================================
+
+The whole sign-off ran again on the same final layout at commit 177f802,
+which lists the constant outputs and unread inputs that R09 failed on, with
+8 cores, in 3,873 s. It gave SIGNOFF PASS: 28 checks passed, and frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 151 s
+   PASS  gatesim      24 of 24 items passed, 2432 s
+   PASS  drc          3 of 3 items passed, 2486 s
+   PASS  ir           2 of 2 items passed, 2961 s
+   PASS  clocks       10 of 10 items passed, 3872 s
+   SIGNOFF PASS tbu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals that of R09 (runs/r09_signoff.rst, section 2), since
+the layout is the same. ``runs/signoff.csv`` holds the recorded figures.
+
+1. Rebuild from a clean checkout
+================================
+
+A clean clone of commit 040548d, with an empty build folder, ran
+``make views THREADS=8`` in 3 min 50 s (synthesis through routing, the
+GDS and the views). The synthesized and final netlists, the final DEF,
+both timing views, the abstract and the pin order were byte for byte
+equal to those that R10 judged.
+
+2. What was not judged
+======================
+
+The notes of R09, section 3, hold for this run too: DRC on 80 of 400
+windows with the stock blocks' rule classes not judged, LVS by tracing
+metal to pins without a device deck, no antenna rules in the kit, and
+estimates for the memories' timing and power.
