@@ -1,6 +1,6 @@
-======================================
-R10: whole sign-off after the R09 fix
-======================================
+==============================================
+R10 and R11: whole sign-off after the R09 fix
+==============================================
 
 The whole sign-off ran again on the same final layout at commit 177f802,
 which lists the constant outputs and unread inputs that R09 failed on, with
@@ -35,3 +35,20 @@ The notes of R09, section 3, hold for this run too: DRC on 80 of 400
 windows with the stock blocks' rule classes not judged, LVS by tracing
 metal to pins without a device deck, no antenna rules in the kit, and
 estimates for the memories' timing and power.
+
+3. R11, after the new bench cases
+=================================
+
+Commit 1c03907 added three directed bench cases (runs/r08_mutants.rst).
+The whole sign-off ran again on the same layout, with 8 cores, in 3,753 s,
+and gave SIGNOFF PASS with the same 28 checks and the same figures. The
+bench passed 15 of 15 items, gate simulation 24 of 24 with a hit latency
+of 9 cycles and 3,977 translations per 1,000 cycles on the final netlist,
+and the mutant draw kept its five survivors.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 850 s
+   PASS  gatesim      24 of 24 items passed, 1969 s
+   PASS  mutants      2 of 2 items passed, 2745 s
+   SIGNOFF PASS tbu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

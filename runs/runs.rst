@@ -21,4 +21,5 @@ R07   final, sign-off     +64.8       0       +10.4            0    21969       
 R08   mutant draw                                                                  r08_mutants.rst
 R09   whole sign-off      +64.8       0       +10.4            0    21969  73,205  r09_signoff.rst
 R10   whole sign-off      +64.8       0       +10.4            0    21969  73,205  r10_signoff.rst
+R11   whole sign-off      +64.8       0       +10.4            0    21969  73,205  r10_signoff.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================
