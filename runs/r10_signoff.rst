@@ -52,3 +52,18 @@ and the mutant draw kept its five survivors.
    PASS  gatesim      24 of 24 items passed, 1969 s
    PASS  mutants      2 of 2 items passed, 2745 s
    SIGNOFF PASS tbu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+4. DRC on further windows
+=========================
+
+The deck runs on 80 of the die's 400 windows a run. Two DRC-only runs with
+other draws (``--seed 2`` and ``--seed 3``, 7 cores, about 24 minutes
+each) also passed with no violation judged. They reported 111,013 and
+111,378 markers in 15 rule classes that stock blocks also break, which are
+not judged. How far the three draws overlap was not counted, so at least
+80 and at most 240 of the 400 windows have been checked.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1409 s      (seed 2)
+   PASS  drc          3 of 3 items passed, 1453 s      (seed 3)

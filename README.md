@@ -37,7 +37,7 @@ typical-only views and are estimates.
 | Starting utilization | 52% | 51.9% at the floorplan, 58.7% in the final layout | `make vt-check`, R11 |
 | Outline | fixed at RTL freeze | 246.726 x 155.250 um (38,304 um2) | `make floorplan` |
 | Signal layers | M1 to M7 | M2 to M7 used; no opens, shorts or router violations | R11 |
-| DRC, LVS | clean | pass; DRC on 80 of 400 windows with the rule classes that stock blocks break not judged; LVS by tracing metal to pins, the kit has no device deck | R11 |
+| DRC, LVS | clean | pass; DRC on 80 of 400 windows a draw, three draws passed, with the rule classes that stock blocks break not judged; LVS by tracing metal to pins, the kit has no device deck | R11 |
 | Cells | estimate 50,000, ceiling 100,000 | 73,205 standard cells and 19 memories (LANES = 4) | `make synth`, R11 |
 | Scan | 16 chains, full scan | 16 chains of 984 or 985 flops, shift passes on the final netlist | `make scan-check` |
 | Equivalence | proved | RTL to synthesized and final netlists | R11, `make equivalence` |
