@@ -2,7 +2,7 @@
 R09: first whole sign-off run
 =============================
 
-The whole sign-off ran on the final layout of commit 73f2212 (the layout of
+The whole sign-off ran on the final layout of commit a14b64d (the layout of
 R07), with 8 cores, in 4,098 s. It gave SIGNOFF FAIL with one failed check,
 ``structure``, and 27 passed.
 
