@@ -216,6 +216,12 @@ check-floorplan: $(FLOW)/place/$(DESIGN).def $(FLOW)/floorplan/$(DESIGN).def
 	sed -f tests/cases/macro_turned.sed $< > $(FLOW)/check_floorplan/macro_turned.def
 	! $(call CHECK_FLOORPLAN,$(FLOW)/check_floorplan/macro_turned.def,$(FLOW)/check_floorplan/macro_turned.log)
 	grep "^FAIL  orientation" $(FLOW)/check_floorplan/macro_turned.log
+	sed -f tests/cases/pin_bit_moved.sed $< > $(FLOW)/check_floorplan/pin_bit_moved.def
+	! $(call CHECK_FLOORPLAN,$(FLOW)/check_floorplan/pin_bit_moved.def,$(FLOW)/check_floorplan/pin_bit_moved.log)
+	grep "^FAIL  pin order: descriptor" $(FLOW)/check_floorplan/pin_bit_moved.log
+	sed -f tests/cases/pin_group_moved.sed $< > $(FLOW)/check_floorplan/pin_group_moved.def
+	! $(call CHECK_FLOORPLAN,$(FLOW)/check_floorplan/pin_group_moved.def,$(FLOW)/check_floorplan/pin_group_moved.log)
+	grep "^FAIL  pin order: page_req" $(FLOW)/check_floorplan/pin_group_moved.log
 	$(call CHECK_FLOORPLAN,$<,$(FLOW)/check_floorplan/check_floorplan.log) || (grep -v "^pass" $(FLOW)/check_floorplan/check_floorplan.log; exit 1)
 	grep -v "^pass" $(FLOW)/check_floorplan/check_floorplan.log | grep -v "INFO ODB"
 

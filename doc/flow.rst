@@ -111,9 +111,20 @@ Ports                                    Edge        Pins
 ``clk``, ``rst_n``, ``scan_*``           South       35
 =======================================  ==========  ======
 
-``clk`` is at the middle of the south edge. ``scan_in[i]`` and
-``scan_out[i]`` lie in the i-th sixteenth of the south edge, a quarter and
-three quarters along it, beside the strip that chain i serves.
+Every pin is placed by ``place_pin`` at a position that the floorplan
+script computes from the pin plan of the specification (section 9.1), so
+the order of the pins never depends on the netlist. The groups and their
+port order are listed in ``flow/settings.tcl``. The script places each
+group from an anchor that it finds by query: the middle of the west band,
+the south and north ends of the east band, the span of the walk-cache
+macros and the pin edge of the page-request queue macro. It stops when a
+port of the plan is missing, when the east band cannot hold its groups
+2 um apart, or when a port is left without a place.
+
+``clk`` is at the middle of the south edge, with ``rst_n`` and ``scan_en``
+2 um to either side. ``scan_in[i]`` and ``scan_out[i]`` lie in the i-th
+sixteenth of the south edge, a quarter and three quarters along it, beside
+the strip that chain i serves.
 
 5. Power grid
 =============
@@ -427,6 +438,12 @@ floorplan, aspect ratio 1.6, macros in R0 or MY on a core edge with their
 pins facing a channel of 14 um or more, gaps between macros of 14 um or
 blocked by halos, no cell within 2 um of a macro, every port on its edge
 and the clock at the middle of the south edge, 16 complete chains holding
-every scan flop, and no signal layer above M7. It first runs on a copy of
-the placed DEF with one IOTLB way turned by 90 degrees
-(``tests/cases/macro_turned.sed``) and must fail there.
+every scan flop, and no signal layer above M7. It holds the pins to the pin
+plan: every interface on its edge in plan order with no other pin between
+its ends, groups at least 1 um apart, the walker link within the span of
+the walk cache, the page requests across the queue macro's pin edge, and
+the translated output south of the AXI port. It first runs on three copies
+of the placed DEF and must fail on each: one IOTLB way turned by 90
+degrees (``tests/cases/macro_turned.sed``), ``desc_data[1]`` moved past
+bit 127 (``tests/cases/pin_bit_moved.sed``), and ``pri_valid`` moved to
+the east edge (``tests/cases/pin_group_moved.sed``).

@@ -57,7 +57,7 @@ The tenth allowed cycle is kept for a bus station.
 Edge    Work before the edge, and the register it loads                 Unit
 ======  ==============================================================  ==========
 0       Descriptor port register                                        ingress
-1       Decode, stride multiples, write the stream slot; stream pick     ingress,
+1       Decode, stride multiples, write the stream slot; stream pick    ingress,
         register (sees the descriptor being decoded)                    expander
 2       Slot select, element IOVAs, page split, tracker allocation,     expander
         metadata write; lane request register
@@ -424,8 +424,67 @@ leave on the east edge, the walker link and page requests use the north
 edge, and the clock, reset and scan ports the south edge, with ``clk`` at
 its middle. The logic fills the band between the rows with data flowing
 west to east. Signals use M1 to M7; M8 and M9 carry power only. The
-physical flow description gives the grid, the pin rules and the scan
-chains.
+physical flow description gives the grid and the scan chains.
+
+9.1 Pin plan
+------------
+
+Each interface is one contiguous group of pins. Within a group the ports
+follow in the order given below, and every bus runs bit by bit from bit 0:
+from south to north on the west and east edges, and from west to east on
+the north edge. Pins on the west and east edges are on M4, those on the
+north and south edges on M5, three tracks apart (0.144 um), so that two
+free tracks lie between neighbouring pin wires. Groups on one edge stand
+at least 2 um apart. The west and east edges carry pins only in the band
+between the macro rows, from 31.1 to 124.1 um on the west edge and from
+31.1 to 135.4 um on the east edge.
+
+The groups are given below. Positions are the first and last pin centres
+of the floorplan.
+
+=============  =====  ==============================  ====  ==========  ==============================
+Group          Edge   Ports in order                  Pins  Span (um)   Placed
+=============  =====  ==============================  ====  ==========  ==============================
+Descriptor     West   ``desc_valid``,                 130   68.307 to   At the middle of the band,
+                      ``desc_ready``, ``desc_data``         86.883      facing the ingress and the
+                                                                        expander
+Output         East   ``out_valid``, ``out_ready``,   293   33.171 to   From the south end of the
+                      ``out_data``                          75.219      band, facing the tracker
+                                                                        release beside the results
+                                                                        macros
+AXI address    East   ``axi_arvalid``,                66    102.195 to  2 um below the AXI data group,
+                      ``axi_arready``,                      111.555     facing the miss unit
+                      ``axi_araddr``, ``axi_arid``,
+                      ``axi_arlen``, ``axi_arsize``,
+                      ``axi_arburst``,
+                      ``axi_arcache``,
+                      ``axi_arprot``
+AXI data       East   ``axi_rvalid``,                 137   113.715 to  Ending 2 um below the north
+                      ``axi_rready``, ``axi_rdata``,        133.299     end of the band
+                      ``axi_rid``, ``axi_rresp``,
+                      ``axi_rlast``
+Walk request   North  ``ptw_req_valid``,              66    151.968 to  With the walk responses,
+                      ``ptw_req_ready``,                    161.328     centred over the walk cache,
+                      ``ptw_req_data``                                  under which the miss unit sits
+Walk response  North  ``ptw_rsp_valid``,              66    163.488 to  2 um east of the walk requests
+                      ``ptw_rsp_ready``,                    172.848
+                      ``ptw_rsp_data``
+Page requests  North  ``pri_valid``, ``pri_ready``,   66    234.864 to  Centred on the pin edge of the
+                      ``pri_data``                          244.224     page-request queue macro
+=============  =====  ==============================  ====  ==========  ==============================
+
+On the south edge the scan ports stand in chain order, ``scan_in[k]`` at a
+quarter and ``scan_out[k]`` at three quarters of the k-th sixteenth of the
+core width. ``clk`` is at the middle of the edge, with ``rst_n`` 2 um west
+and ``scan_en`` 2 um east of it.
+
+The east edge holds 496 pins, 71.4 um of the 104.3 um band at this pitch,
+and the west edge 130 pins, 18.7 um of 93.0 um. Pins therefore keep the
+three-track pitch everywhere, and the gap between the output and AXI
+groups, 27 um, is left to the placer for the port registers. The floorplan
+check fails when a bit is out of order, a pin of another group lies within
+a group, a group is on another edge, two groups stand less than 1 um
+apart, or a north group leaves the span that it faces.
 
 10. RTL freeze
 ==============

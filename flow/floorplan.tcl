@@ -238,18 +238,105 @@ proc band {edge} {
   return "$low-$high"
 }
 
-set bottom_pins {}
-dict for {edge patterns} $pin_sides {
-  set names [lmap port [get_ports $patterns] { get_full_name $port }]
-  if {$edge eq "bottom"} {
-    set bottom_pins $names
-    continue
+# ---- Groups --------------------------------------------------------------------
+
+# Pins of a group in plan order, each bus from bit 0 up
+proc group_pins {group} {
+  global block pin_groups
+  set pins {}
+  foreach signal [lindex [dict get $pin_groups $group] 1] {
+    if {[$block findBTerm $signal] ne "NULL"} {
+      lappend pins $signal
+      continue
+    }
+    for {set bit 0} {[$block findBTerm $signal\[$bit\]] ne "NULL"} {incr bit} {
+      lappend pins $signal\[$bit\]
+    }
+    if {$bit == 0} {
+      error "pin plan: no port $signal"
+    }
   }
-  set range [expr {$edge in {left right} ? [band $edge] : "*"}]
-  set_io_pin_constraint -pin_names $names -region $edge:$range
+  return $pins
 }
 
-# Scan ports in chain order along the south edge, the clock at its middle
+proc group_layer {group} {
+  global pin_groups pin_layer_horizontal pin_layer_vertical
+  expr {[lindex [dict get $pin_groups $group] 0] in {left right} ? $pin_layer_horizontal : $pin_layer_vertical}
+}
+
+proc pin_pitch {layer} {
+  global pin_tracks
+  expr {$pin_tracks * [microns [[[[ord::get_db] getTech] findLayer $layer] getPitch]]}
+}
+
+proc group_length {group} {
+  expr {[llength [group_pins $group]] * [pin_pitch [group_layer $group]]}
+}
+
+# Places a group's pins one pitch apart from start along its edge and
+# returns where the group ends
+proc place_group_pins {group start} {
+  global pin_groups die_urx die_ury
+  set edge   [lindex [dict get $pin_groups $group] 0]
+  set layer  [group_layer $group]
+  set pitch  [pin_pitch $layer]
+  set offset [expr {$start + $pitch / 2}]
+  foreach pin [group_pins $group] {
+    switch $edge {
+      left    { set location [list 0 $offset] }
+      right   { set location [list $die_urx $offset] }
+      top     { set location [list $offset $die_ury] }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    set offset [expr {$offset + $pitch}]
+  }
+  puts [format "pin plan: %-10s %-5s %s %8.3f to %8.3f um, %d pins" $group $edge $layer $start \
+    [expr {$start + [group_length $group]}] [llength [group_pins $group]]]
+  expr {$start + [group_length $group]}
+}
+
+proc macro_box {kind index} {
+  global macros
+  set box [[dict get $macros $kind $index] getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }
+}
+
+# ---- West edge -------------------------------------------------------------------
+
+# Descriptor port at the middle of the band, facing the ingress
+lassign [split [band left] -] low high
+place_group_pins descriptor [expr {($low + $high - [group_length descriptor]) / 2}]
+
+# ---- East edge -------------------------------------------------------------------
+
+# Translated output from the south end of the band, toward the tracker beside
+# the results macros, and the AXI port from the north end, toward the miss unit
+lassign [split [band right] -] low high
+set output_end [place_group_pins output [expr {$low + $pin_gap}]]
+set axi_start  [expr {$high - $pin_gap - [group_length axi_read] - $pin_gap - [group_length axi_data]}]
+if {$axi_start < $output_end + $pin_gap} {
+  error "pin plan: the east band of [expr {$high - $low}] um holds neither group apart"
+}
+set axi_end [place_group_pins axi_read $axi_start]
+place_group_pins axi_data [expr {$axi_end + $pin_gap}]
+
+# ---- North edge ------------------------------------------------------------------
+
+# Walker link centred over the walk cache, under which the miss unit sits,
+# and page requests centred on the pin edge of the queue macro
+set walk_west [lindex [macro_box walk 0] 0]
+set walk_east [lindex [macro_box walk 1] 2]
+set walk_length [expr {[group_length walk_req] + $pin_gap + [group_length walk_rsp]}]
+set walk_end [place_group_pins walk_req [expr {($walk_west + $walk_east - $walk_length) / 2}]]
+place_group_pins walk_rsp [expr {$walk_end + $pin_gap}]
+
+set queue_pins [lindex [macro_box queue {}] 0]
+place_group_pins page_req [expr {$queue_pins - [group_length page_req] / 2}]
+
+# ---- South edge ------------------------------------------------------------------
+
+# Scan ports in chain order, the clock at the middle with reset and scan
+# enable beside it
 set scan_count [llength [get_ports scan_in*]]
 set pitch      [expr {$width / $scan_count}]
 for {set chain 0} {$chain < $scan_count} {incr chain} {
@@ -258,16 +345,20 @@ for {set chain 0} {$chain < $scan_count} {incr chain} {
   set x [expr {$core_llx + ($chain + 0.75) * $pitch}]
   place_pin -pin_name scan_out\[$chain\] -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
 }
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_urx / 2}] 0] -force_to_die_boundary
+set middle [expr {$die_urx / 2}]
+place_pin -pin_name clk     -layer $pin_layer_vertical -location [list $middle 0] -force_to_die_boundary
+place_pin -pin_name rst_n   -layer $pin_layer_vertical -location [list [expr {$middle - $pin_gap}] 0] -force_to_die_boundary
+place_pin -pin_name scan_en -layer $pin_layer_vertical -location [list [expr {$middle + $pin_gap}] 0] -force_to_die_boundary
 
-set free_bottom {}
-foreach name $bottom_pins {
-  if {$name ne "clk" && ![string match scan_in* $name] && ![string match scan_out* $name]} {
-    lappend free_bottom $name
+set unplaced {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ni {POWER GROUND} && [$port getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$port getName]
   }
 }
-set_io_pin_constraint -pin_names $free_bottom -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {[llength $unplaced]} {
+  error "pin plan: no place for [llength $unplaced] ports: [lrange $unplaced 0 9]"
+}
 
 # ============================================================================
 # Reports

@@ -102,15 +102,25 @@ set south_row {
   {results 2 results 3}
 }
 
-# Pins by edge; the clock sits at the middle of the south edge
-set pin_sides {
-  left   {desc_*}
-  right  {out_* axi_*}
-  top    {ptw_* pri_*}
-  bottom {clk rst_n scan_*}
+# Pin plan. Each interface is a group in the order below, every bus bit by
+# bit from index 0: south to north on the west and east edges, west to east
+# on the north edge. Pins of a group stand three tracks apart, so that two
+# free tracks let each wire leave its pin; groups on one edge stand at
+# least pin_gap apart.
+set pin_groups {
+  descriptor {left  {desc_valid desc_ready desc_data}}
+  output     {right {out_valid out_ready out_data}}
+  axi_read   {right {axi_arvalid axi_arready axi_araddr axi_arid axi_arlen axi_arsize
+                     axi_arburst axi_arcache axi_arprot}}
+  axi_data   {right {axi_rvalid axi_rready axi_rdata axi_rid axi_rresp axi_rlast}}
+  walk_req   {top   {ptw_req_valid ptw_req_ready ptw_req_data}}
+  walk_rsp   {top   {ptw_rsp_valid ptw_rsp_ready ptw_rsp_data}}
+  page_req   {top   {pri_valid pri_ready pri_data}}
 }
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
+set pin_tracks           3
+set pin_gap              2.0
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 

@@ -29,6 +29,20 @@ set target_sides {
   scan_*  bottom
 }
 
+# Interfaces in pin order, each bus from bit 0: south to north on the west
+# and east edges, west to east on the north edge
+set interfaces {
+  descriptor left  {desc_valid desc_ready desc_data}
+  output     right {out_valid out_ready out_data}
+  axi_read   right {axi_arvalid axi_arready axi_araddr axi_arid axi_arlen axi_arsize
+                    axi_arburst axi_arcache axi_arprot}
+  axi_data   right {axi_rvalid axi_rready axi_rdata axi_rid axi_rresp axi_rlast}
+  walk_req   top   {ptw_req_valid ptw_req_ready ptw_req_data}
+  walk_rsp   top   {ptw_rsp_valid ptw_rsp_ready ptw_rsp_data}
+  page_req   top   {pri_valid pri_ready pri_data}
+}
+set least_pin_gap 1.0
+
 set failures 0
 proc check {ok message} {
   global failures
@@ -218,6 +232,117 @@ foreach port [$block getBTerms] {
   }
 }
 check [expr {$misplaced == 0}] "pin sides: $misplaced ports on another edge"
+
+# ---- Pin order -----------------------------------------------------------------
+
+proc pin_position {port edge} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  expr {$edge in {left right} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}
+}
+
+proc interface_ports {signals} {
+  global block
+  set ports {}
+  foreach signal $signals {
+    set port [$block findBTerm $signal]
+    if {$port ne "NULL"} {
+      lappend ports $port
+      continue
+    }
+    for {set bit 0} {[set port [$block findBTerm $signal\[$bit\]]] ne "NULL"} {incr bit} {
+      lappend ports $port
+    }
+    if {$bit == 0} {
+      puts "      no port $signal"
+    }
+  }
+  return $ports
+}
+
+# Every interface in plan order on its edge, no other pin between its ends
+set spans {}
+foreach {name edge signals} $interfaces {
+  set ports    [interface_ports $signals]
+  set previous ""
+  set swapped  0
+  set away     0
+  foreach port $ports {
+    if {[side $port] ne $edge} {
+      incr away
+      continue
+    }
+    set position [pin_position $port $edge]
+    if {$previous ne "" && $position <= $previous} {
+      if {$swapped < 3} {
+        puts "      [$port getName] at [expr {double($position) / $dbu}] um, not after the pin before it"
+      }
+      incr swapped
+    }
+    set previous $position
+  }
+  set positions [lsort -real [lmap port $ports { pin_position $port $edge }]]
+  set first [lindex $positions 0]
+  set last  [lindex $positions end]
+  set strangers 0
+  foreach port [$block getBTerms] {
+    if {$port in $ports || [side $port] ne $edge} continue
+    set position [pin_position $port $edge]
+    if {$position >= $first && $position <= $last} {
+      incr strangers
+    }
+  }
+  check [expr {$away == 0 && $swapped == 0 && $strangers == 0 && [llength $ports] > 0}] \
+    [format "pin order: %s, %d pins on the %s edge from %.3f to %.3f um; %d elsewhere, %d out of order, %d others between" \
+      $name [llength $ports] $edge [expr {double($first) / $dbu}] [expr {double($last) / $dbu}] $away $swapped $strangers]
+  dict set spans $name [list $edge $first $last]
+}
+
+# Groups of one edge stand apart from the next group along it
+dict for {name span} $spans {
+  lassign $span edge first last
+  set next ""
+  dict for {other other_span} $spans {
+    lassign $other_span other_edge other_low
+    if {$other_edge eq $edge && $other_low > $last && ($next eq "" || $other_low < [lindex $next 1])} {
+      set next [list $other $other_low]
+    }
+  }
+  if {$next ne ""} {
+    set gap [expr {double([lindex $next 1] - $last) / $dbu}]
+    check [expr {$gap >= $least_pin_gap}] [format "pin gap: %.3f um from %s to %s" $gap $name [lindex $next 0]]
+  }
+}
+
+# Groups face the units they serve
+proc macro_span {pattern} {
+  global block
+  set low  ""
+  set high ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
+    set box [$inst getBBox]
+    set low  [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+    set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+  }
+  list $low $high
+}
+
+lassign [macro_span *walk_way*] walk_low walk_high
+set walker_low  [lindex [dict get $spans walk_req] 1]
+set walker_high [lindex [dict get $spans walk_rsp] 2]
+check [expr {$walker_low >= $walk_low && $walker_high <= $walk_high}] \
+  [format "pin plan: walker link from %.3f to %.3f um, over the walk cache from %.3f to %.3f um" \
+    [expr {double($walker_low) / $dbu}] [expr {double($walker_high) / $dbu}] [expr {double($walk_low) / $dbu}] [expr {double($walk_high) / $dbu}]]
+
+lassign [macro_span *u_queue*] queue_low queue_high
+lassign [dict get $spans page_req] edge page_low page_high
+check [expr {$page_low <= $queue_low && $page_high >= $queue_low}] \
+  [format "pin plan: page requests from %.3f to %.3f um, across the queue's pin edge at %.3f um" \
+    [expr {double($page_low) / $dbu}] [expr {double($page_high) / $dbu}] [expr {double($queue_low) / $dbu}]]
+
+set output_high [lindex [dict get $spans output] 2]
+set axi_low     [lindex [dict get $spans axi_read] 1]
+check [expr {$output_high < $axi_low}] "pin plan: translated output south of the AXI port on the east edge"
 
 set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set clock_x   [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0}]
