@@ -22,4 +22,5 @@ R08   mutant draw                                                               
 R09   whole sign-off      +64.8       0       +10.4            0    21969  73,205  r09_signoff.rst
 R10   whole sign-off      +64.8       0       +10.4            0    21969  73,205  r10_signoff.rst
 R11   whole sign-off      +64.8       0       +10.4            0    21969  73,205  r10_signoff.rst
+R12   final (pin plan)    +32.8       0       +9.3   0         0    21990  73,205  r12_pin_plan.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================
