@@ -48,3 +48,8 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# ---- Hand-off views ----------------------------------------------------------
+
+# Timer settings that the view sessions source after reading the parasitics
+TIMING_HOOK := tools/plain_timing.tcl
