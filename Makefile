@@ -20,6 +20,7 @@ EQUIVALENCE_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | t
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route final image sources ir ir-final ci-flow equivalence early check-floorplan views FORCE
+.PHONY: pin-files port-budgets handoff-check liberty-check
 
 synth:     $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOW)/floorplan/$(DESIGN).odb
@@ -134,32 +135,102 @@ $(FLOW)/final/$(DESIGN).gds: $(FLOW)/final/$(DESIGN).odb
 
 # ---- Hand-off views ----------------------------------------------------------
 
-# One layout session for each corner's timing view; the slow one also writes
-# the abstract and the pin order. The folder build/views/tbu collects what a
-# parent needs: GDS, abstract, timing views, netlist, parasitics, constraints
-# and pin order. The pin order is also committed as doc/pin_order.csv.
-VIEWS := build/views
+# Each corner has two layout sessions of its own: one writes the timing view
+# (the slow one also the abstract and the pin files), the other the
+# self-contained constraints and the figures that the checks below compare.
+# The folder build/views/tbu collects what a parent needs.
+VIEWS      := build/views
+VIEW_FILES := flow/views.tcl scripts/handoff_sdc.tcl scripts/port_timing.tcl $(TIMING_HOOK)
+PIN_EDGES  := west east north south
+PIN_FILES  := $(foreach edge,$(PIN_EDGES),$(DESIGN)_pins_$(edge).csv)
 
-define timing_view
-$(VIEWS)/$(1)/inputs.sha256: $(FLOW)/final/$(DESIGN).odb $(FLOW)/final/$(DESIGN).spef $(SDC) flow/views.tcl $(SETTINGS) FORCE
+# $(call view_session,corner,script)
+view_session = VIEW_CORNER=$(1) VIEW_FOLDER=$(VIEWS)/$(1) VIEW_TIMING_HOOK=$(TIMING_HOOK) \
+  $(call layout,$(VIEWS)/$(1),$(2))
+
+define corner_views
+$(VIEWS)/$(1)/inputs.sha256: $(FLOW)/final/$(DESIGN).odb $(FLOW)/final/$(DESIGN).spef $(SDC) $(VIEW_FILES) $(SETTINGS) FORCE
 	$$(stamp)
 
 $(VIEWS)/$(1)/$(DESIGN)_$(1).lib: $(VIEWS)/$(1)/inputs.sha256
-	VIEW_CORNER=$(1) VIEW_FOLDER=$$(@D) $$(call layout,$$(@D),flow/views.tcl)
+	$$(call view_session,$(1),flow/views.tcl)
+
+$(VIEWS)/$(1)/$(DESIGN)_$(2).sdc: $(VIEWS)/$(1)/inputs.sha256
+	$$(call view_session,$(1),scripts/handoff_sdc.tcl)
+
+$(VIEWS)/$(1)/timing.tsv: $(VIEWS)/$(1)/$(DESIGN)_$(2).sdc
 endef
-$(foreach corner,slow fast,$(eval $(call timing_view,$(corner))))
+$(eval $(call corner_views,slow,ss))
+$(eval $(call corner_views,fast,ff))
 
-$(VIEWS)/slow/$(DESIGN).lef $(VIEWS)/slow/$(DESIGN)_pins.csv: $(VIEWS)/slow/$(DESIGN)_slow.lib
+$(VIEWS)/slow/$(DESIGN).lef $(addprefix $(VIEWS)/slow/,$(PIN_FILES)): $(VIEWS)/slow/$(DESIGN)_slow.lib
 
-views: $(VIEWS)/slow/$(DESIGN)_slow.lib $(VIEWS)/fast/$(DESIGN)_fast.lib $(FLOW)/final/$(DESIGN).gds
+VIEW_SET := $(addprefix $(VIEWS)/slow/,$(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_ss.sdc $(PIN_FILES)) \
+  $(addprefix $(VIEWS)/fast/,$(DESIGN)_fast.lib $(DESIGN)_ff.sdc) \
+  $(addprefix $(FLOW)/final/$(DESIGN).,gds v spef)
+
+views: $(VIEW_SET)
 	rm -rf $(VIEWS)/$(DESIGN)
 	mkdir -p $(VIEWS)/$(DESIGN)
-	cp $(FLOW)/final/$(DESIGN).gds $(FLOW)/final/$(DESIGN).v $(FLOW)/final/$(DESIGN).spef $(VIEWS)/$(DESIGN)/
-	cp $(VIEWS)/slow/$(DESIGN).lef $(VIEWS)/slow/$(DESIGN)_pins.csv $(VIEWS)/slow/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)/
-	cp $(VIEWS)/fast/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)/
-	cp $(SDC) $(VIEWS)/$(DESIGN)/
-	cp $(VIEWS)/slow/$(DESIGN)_pins.csv doc/pin_order.csv
+	cp $(VIEW_SET) $(VIEWS)/$(DESIGN)/
 	ls -l $(VIEWS)/$(DESIGN)
+
+# The committed pin files follow the built ones; sign-off holds them equal
+pin-files: views
+	cp $(addprefix $(VIEWS)/$(DESIGN)/,$(PIN_FILES)) doc/
+
+# ---- Port budgets ------------------------------------------------------------
+
+# Time left inside the block for every interface at SS and FF, from the
+# layout sessions' figures
+port-budgets: views
+	scripts/port_budgets.py $(VIEWS)/slow/timing.tsv $(VIEWS)/fast/timing.tsv
+
+# ---- Hand-off constraints in a bare timing session ---------------------------
+
+HANDOFF := build/checks/handoff
+
+# $(call parent_session,corner,constraints,folder): OpenSTA with the hand-off
+# netlist and parasitics and the kit's Liberty alone
+parent_session = mkdir -p $(3) && CHECK_CORNER=$(1) CHECK_VIEWS=$(VIEWS)/$(DESIGN) CHECK_SDC=$(2) \
+  CHECK_TIMING=$(3)/timing.tsv sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_handoff_sdc.tcl \
+  > $(3)/sta.log 2>&1 || (tail -20 $(3)/sta.log; exit 1)
+
+# The SS constraints without the walker link's output delays must show
+# unconstrained endpoints, then each corner must agree with its layout
+# session
+handoff-check: views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/case
+	sed -f tests/cases/handoff_delay_removed.sed $(VIEWS)/$(DESIGN)/$(DESIGN)_ss.sdc > $(HANDOFF)/case/$(DESIGN)_ss.sdc
+	! cmp -s $(VIEWS)/$(DESIGN)/$(DESIGN)_ss.sdc $(HANDOFF)/case/$(DESIGN)_ss.sdc
+	$(call parent_session,slow,$(HANDOFF)/case/$(DESIGN)_ss.sdc,$(HANDOFF)/case)
+	! scripts/check_handoff_timing.py $(VIEWS)/slow/timing.tsv $(HANDOFF)/case/timing.tsv > $(HANDOFF)/case/check.log
+	grep "^FAIL  unconstrained" $(HANDOFF)/case/check.log
+	$(call parent_session,slow,$(VIEWS)/$(DESIGN)/$(DESIGN)_ss.sdc,$(HANDOFF)/slow)
+	$(call parent_session,fast,$(VIEWS)/$(DESIGN)/$(DESIGN)_ff.sdc,$(HANDOFF)/fast)
+	status=0; \
+	for corner in slow fast; do \
+	  echo "---- $$corner"; \
+	  scripts/check_handoff_timing.py $(VIEWS)/$$corner/timing.tsv $(HANDOFF)/$$corner/timing.tsv || status=1; \
+	done; \
+	exit $$status
+
+# ---- Timing views against the budgets ----------------------------------------
+
+LIBERTY_CASE := build/checks/liberty_case
+
+# Figures with the descriptor inputs' external delay raised to 700 ps must
+# fail the SS view, then both views must leave every budget
+liberty-check: views
+	rm -rf $(LIBERTY_CASE)
+	mkdir -p $(LIBERTY_CASE)
+	sed -f tests/cases/budget_raised.sed $(VIEWS)/slow/timing.tsv > $(LIBERTY_CASE)/timing.tsv
+	! cmp -s $(VIEWS)/slow/timing.tsv $(LIBERTY_CASE)/timing.tsv
+	! scripts/check_liberty_budgets.py $(VIEWS)/$(DESIGN)/$(DESIGN)_slow.lib $(LIBERTY_CASE)/timing.tsv > $(LIBERTY_CASE)/check.log
+	grep "^FAIL  desc .* in .* setup" $(LIBERTY_CASE)/check.log
+	scripts/check_liberty_budgets.py $(VIEWS)/$(DESIGN)/$(DESIGN)_slow.lib $(VIEWS)/slow/timing.tsv
+	scripts/check_liberty_budgets.py $(VIEWS)/$(DESIGN)/$(DESIGN)_fast.lib $(VIEWS)/fast/timing.tsv
 
 # ---- Picture -----------------------------------------------------------------
 
@@ -425,5 +496,5 @@ bus-check:
 signoff: views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --record || status=1; \
-	$(MAKE) sim-checks clock-check vt-check bus-check || status=1; \
+	$(MAKE) sim-checks clock-check vt-check bus-check handoff-check liberty-check || status=1; \
 	exit $$status
