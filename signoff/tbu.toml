@@ -92,3 +92,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+
+# ---- Hand-off views -----------------------------------------------------------
+
+# The pin files under doc/ are copies of those that make views writes from
+# the final layout (make pin-files)
+[[rebuilt]]
+committed = "doc/tbu_pins_*.csv"
+built     = "build/views/tbu/tbu_pins_*.csv"
