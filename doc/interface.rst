@@ -390,38 +390,201 @@ simply completes the offered request.
 11. Integration
 ===============
 
-Every port is registered inside the block. The parent must give each
-interface the budget below, measured from the block's clock arrival at its
-port registers, which the block holds within 9.8 ps of their mean (run
-R09). The budget is the time that the block's own logic and wires may take
-between the pin and the port register, so the parent keeps the rest of the
-period.
+Every port is registered inside the block. The figures of this section come
+from ``make views`` and its checks at commit 66d8862, on the final layout of
+run R12 (pin plan of the specification, section 9.1). They are timed with
+extracted parasitics, 5 % derates and the uncertainties of
+``constraints/tbu.sdc``, each gate's inputs one by one as OpenSTA times them.
 
-==============================  ========  ==========================
-Ports                           Edge      Budget inside the block
-==============================  ========  ==========================
-``desc_*``                      West      530 ps
-``out_*``                       East      590 ps
-``axi_*``                       East      640 ps
-``ptw_*``, ``pri_*``            North     640 ps
-``rst_n``, ``scan_*``           South     640 ps
-==============================  ========  ==========================
+11.1 Clock arrival
+------------------
 
 The block's clock tree starts at ``clk`` in the middle of the south edge.
-Its mean arrival at the port registers is given below (run R09), and the
-parent balances its own tree against it.
+The port budgets count from the clock's arrival at a reference register,
+the register nearest the mean arrival at the block's registers, and the
+parent balances its own tree against that arrival. Arrivals are given below
+from the clock edge at the driver of ``clk`` (``BUFx2_ASAP7_75t_R``), whose
+own delay is listed apart, because a timing view counts from the ``clk``
+pin.
 
-=======  ==============
-Corner   Mean arrival
-=======  ==============
-SS       260.9 ps
-TT       191.2 ps
-FF       152.1 ps
-=======  ==============
+=======  ============  =================  =================  ===================================
+Corner   Mean arrival  Reference, early   Reference, late    Driver to the ``clk`` pin
+=======  ============  =================  =================  ===================================
+SS       249.9 ps      229.0 ps           270.8 ps           12.0 ps early, 15.1 ps late
+FF       146.3 ps      134.7 ps           157.9 ps           5.7 ps early, 6.9 ps late
+=======  ============  =================  =================  ===================================
 
-The inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and the outputs
-with a 5 fF load. The timing views of the block leave the driver out, so
-that the parent's own driver is counted once. ``make views`` writes the
-views and ``doc/pin_order.csv`` gives every signal pin's edge, layer and
-position. The block is fed from the chip's bump pads, 16 um square on a
-40 um pitch centred on the die, through the M9 straps of its own grid.
+The reference is ``u_miss.g_entry[0].vpn[0]`` at SS and
+``u_miss.g_entry[3].vpn[11]`` at FF. Early and late arrivals differ by the
+derates on the tree.
+
+11.2 Port budgets
+-----------------
+
+The constraints give each interface an external delay, which is the time
+that the parent may use outside the block, counted from the reference
+arrival. An input may reach its pin up to the external delay after the
+late reference arrival, and an output must be ready at its pin the external
+delay before the next early reference arrival. The minimum external delay
+is 0 on every port. What is left of the period after the external delay and
+the 35 ps setup uncertainty is the block's own time between the pin and its
+port register, so on ``desc_*`` the block was closed with up to
+1,176 - 530 - 35 = 611 ps inside.
+
+The table gives the external delay and the time inside for each interface,
+with the time that its worst path takes inside and the setup slack left,
+both at SS and FF (``make port-budgets``). The time used includes the port
+register's setup time and the offset of its clock from the reference.
+
+==============  =====  ===  ========  ======  =========  =========  =========  =========
+Ports           Edge   Dir  External  Inside  Used, SS   Slack, SS  Used, FF   Slack, FF
+==============  =====  ===  ========  ======  =========  =========  =========  =========
+``desc_*``      West   in   530 ps    611 ps  559.2 ps   +51.8 ps   272.0 ps   +339.0 ps
+``desc_*``      West   out  530 ps    611 ps  333.3 ps   +277.7 ps  155.5 ps   +455.5 ps
+``out_*``       East   in   590 ps    551 ps  485.3 ps   +65.7 ps   248.1 ps   +302.9 ps
+``out_*``       East   out  590 ps    551 ps  250.7 ps   +300.3 ps  117.3 ps   +433.7 ps
+``axi_*``       East   in   640 ps    501 ps  369.9 ps   +131.1 ps  198.0 ps   +303.0 ps
+``axi_*``       East   out  640 ps    501 ps  303.3 ps   +197.7 ps  144.2 ps   +356.8 ps
+``ptw_*``       North  in   640 ps    501 ps  424.5 ps   +76.5 ps   219.6 ps   +281.4 ps
+``ptw_*``       North  out  640 ps    501 ps  264.5 ps   +236.5 ps  122.4 ps   +378.6 ps
+``pri_*``       North  in   640 ps    501 ps  288.1 ps   +212.9 ps  144.2 ps   +356.8 ps
+``pri_*``       North  out  640 ps    501 ps  234.8 ps   +266.2 ps  113.8 ps   +387.2 ps
+``rst_n``       South  in   640 ps    501 ps  168.7 ps   +332.3 ps  87.5 ps    +413.5 ps
+``scan_*``      South  in   640 ps    501 ps  239.6 ps   +261.4 ps  116.0 ps   +385.0 ps
+``scan_*``      South  out  640 ps    501 ps  252.4 ps   +248.6 ps  122.4 ps   +378.6 ps
+==============  =====  ===  ========  ======  =========  =========  =========  =========
+
+The worst hold slack at the ports, with the external delay at 0, is
++20.1 ps at SS and +9.8 ps at FF, both on inputs (``ptw_*`` and ``rst_n``).
+The output figures above include the reconvergence credit that the timer
+gives between the launching register and the reference register. A parent
+that times the block from the hand-off constraints (section 11.4) gets no
+such credit and reads the output slacks 6 to 23 ps lower.
+
+11.3 Timing views
+-----------------
+
+The timing views ``tbu_slow.lib`` and ``tbu_fast.lib`` count every arc from
+the ``clk`` pin. Let A be the reference arrival less the driver's delay of
+section 11.1, late or early, T the period, U the setup or hold uncertainty
+and E the external delay of the port. The parent's register that launches
+an input or captures an output is clocked at the reference arrival, so the
+views leave each port its budget when the inequalities below hold. The
+setup and hold arcs of the views already carry the derates. The
+clock-to-output arcs do not, so they are scaled by the late (1.05) and
+early (0.95) cell derate of the constraints, as the parent's timer will do.
+
+::
+
+   input setup      setup arc                  <=  T - U(setup) - A(late) - E(max)
+   input hold       hold arc                   <=  A(early) + E(min) - U(hold)
+   output, latest   1.05 x clock-to-output     <=  T - U(setup) + A(early) - E(max)
+   output, earliest 0.95 x clock-to-output     >=  A(late) + U(hold) - E(min)
+
+The tables are read at the slews that the closing driver gives at each pin
+and at the 5 fF load. ``make liberty-check`` applies them to every pin with
+an arc to the clock. The smallest margins are listed below; every
+interface passes at both corners.
+
+================  ============================  ============================
+Check             SS view                       FF view
+================  ============================  ============================
+Input setup       +58.2 ps, ``desc_data``       +285.2 ps, ``ptw_req_ready``
+Input hold        +21.4 ps, ``ptw_rsp_data``    +8.8 ps, ``ptw_rsp_data``
+Output, latest    +185.4 ps, ``axi_arvalid``    +348.1 ps, ``axi_arvalid``
+Output, earliest  +65.3 ps, ``scan_out``        +26.4 ps, ``scan_out``
+================  ============================  ============================
+
+The 107 pins without an arc are the constant AXI attributes, the unread
+input bits of section 5.1 and section 3, ``axi_rlast``, and ``scan_en``,
+which the functional mode holds at 0. The check first runs the SS view
+against figures in which the external delay of the ``desc_*`` inputs is
+raised to 700 ps, and must fail there. It does, by -111.8 ps on
+``desc_data[122]``.
+
+11.4 Hand-off constraints
+-------------------------
+
+``tbu_ss.sdc`` and ``tbu_ff.sdc`` need no other file. Each holds the clock,
+its uncertainties, the derates, the case analysis of the functional mode,
+the closing drivers and loads, and every port delay as a plain value that
+adds the reference arrival of its corner to the external delay. Input
+delays add the late arrival to the maximum and the early one to the
+minimum. Output delays subtract the early arrival from the maximum and the
+late one from the minimum. A parent that times the block with its own
+drivers leaves out the ``set_driving_cell`` lines.
+
+``make handoff-check`` reads each file in a bare OpenSTA session with the
+hand-off netlist, the parasitics and the kit's Liberty, and compares the
+figures with those of the layout session. It passes when ``check_setup``
+finds nothing unconstrained, the worst setup and hold slack and the worst
+slack from the inputs of each interface lie within 1 ps of the layout's,
+and no output reads more than 1 ps better. The results are given below.
+
+=======  ====================  ====================  ==============  ===================
+Corner   Worst setup slack     Worst hold slack      Inputs, worst   Outputs, lower by
+         (layout / parent)     (layout / parent)     difference
+=======  ====================  ====================  ==============  ===================
+SS       +33.43 / +33.40 ps    +20.13 / +20.01 ps    0.15 ps         11.9 to 23.4 ps
+FF       +281.38 / +281.36 ps  +9.33 / +9.38 ps      0.09 ps         6.2 to 12.5 ps
+=======  ====================  ====================  ==============  ===================
+
+The check first runs on the SS file without the output delays of the walker
+requests and must fail there, and it does: ``check_setup`` reports 66
+output ports without a delay.
+
+11.5 Links and reset
+--------------------
+
+The parent places a link isolator outside the block's reset on the AXI,
+walker and page-request ports, and its walker and interconnect answer
+every request within the quiet period, as section 10 requires. ``rst_n``
+is synchronous and has its own port register, so the parent drives it from
+a register of ``clk`` within the budget of the south edge. The DMA shares
+the block's reset and reloads the stream contexts after it (section 3.2).
+
+11.6 Pin order
+--------------
+
+Each edge has a file of its own, written from the final layout by
+``make views`` and committed under ``doc/``, where sign-off holds it equal
+to the built one. Every file lists the pins in the reading order of the
+neighbour on that edge, with columns ``order``, ``port``, ``bit``,
+``direction``, ``layer`` and ``position_um``, the pin centre's distance
+along the edge from the block's south-west corner.
+
+============================  =====  ================================  ==============  ====
+File                          Edge   Neighbour                         Order           Pins
+============================  =====  ================================  ==============  ====
+``doc/tbu_pins_west.csv``     West   Cluster DMA (``desc_*``)          South to north  130
+``doc/tbu_pins_east.csv``     East   Interconnect (``out_*``,          South to north  496
+                                     ``axi_*``)
+``doc/tbu_pins_north.csv``    North  Walker link and page requests     West to east    198
+``doc/tbu_pins_south.csv``    South  Clock, reset and scan             West to east    35
+============================  =====  ================================  ==============  ====
+
+11.7 Views
+----------
+
+``make views`` collects the views below in ``build/views/tbu``. Each
+timing file is written in a layout session with only its corner loaded.
+
+====================  ======  ======================================  ==========================================
+File                  Corner  Content                                 Left out
+====================  ======  ======================================  ==========================================
+``tbu.gds``           all     Layout merged with the cells' GDS       The memories' own layout, which the kit
+                                                                      does not have
+``tbu.lef``           all     Abstract: outline, pins, obstructions   Wiring inside the block
+``tbu_slow.lib``      SS      Timing model, functional mode           Driver of the inputs, derate of the
+                                                                      clock-to-output arcs, scan shift, power
+``tbu_fast.lib``      FF      Timing model, functional mode           As for SS
+``tbu.v``             all     Netlist                                 Taps and fill
+``tbu.spef``          SS, FF  Parasitics, one extraction for both
+``tbu_ss.sdc``        SS      Self-contained constraints              Scan shift mode
+``tbu_ff.sdc``        FF      Self-contained constraints              Scan shift mode
+``tbu_pins_*.csv``    all     Pin order of each edge
+====================  ======  ======================================  ==========================================
+
+The inputs were closed with a ``BUFx2_ASAP7_75t_R`` driver and the outputs
+with a 5 fF load. The block is fed from the chip's bump pads, 16 um square
+on a 40 um pitch centred on the die, through the M9 straps of its own grid.
