@@ -351,18 +351,24 @@ OpenROAD from the final DEF without the power mesh and with the clock tree
 as the only wiring.
 
 ``make views`` collects the hand-off views of the block in
-``build/views/tbu``: the GDS, the netlist and the parasitics above, the
-constraints, an abstract (``tbu.lef``), a timing view for each corner
-(``tbu_slow.lib``, ``tbu_fast.lib``) and the pin order (``tbu_pins.csv``,
-also committed as ``doc/pin_order.csv``). ``flow/views.tcl`` writes each
-timing view in a session of its own with only that corner's libraries
+``build/views/tbu``: the GDS, the netlist and the parasitics above, an
+abstract (``tbu.lef``), a timing view for each corner (``tbu_slow.lib``,
+``tbu_fast.lib``), self-contained constraints for each corner
+(``tbu_ss.sdc``, ``tbu_ff.sdc``) and a pin file for each edge
+(``tbu_pins_west.csv`` and so on, committed under ``doc/``). Each corner
+has two layout sessions of its own with only that corner's libraries
 loaded, since with both corners loaded the fast view would take the slow
-clock-to-output delays and hide hold misses at the parent. The views use
-the functional mode's constraints without ``set_driving_cell``: a timing
-model would add the driving cell's delay to every arc from an input, which
-the parent's own driver already gives. The pin order lists every signal
-port by edge, west and east from south to north, south and north from west
-to east, with its layer and centre.
+clock-to-output delays and hide hold misses at the parent.
+``flow/views.tcl`` writes the timing view from the functional mode's
+constraints without ``set_driving_cell``, because a timing model would add
+the driving cell's delay to every arc from an input, which the parent's own
+driver already gives. ``scripts/handoff_sdc.tcl`` reads the constraints as
+sign-off does and writes them back with every port delay as a plain value
+counted from the clock's arrival at the reference register, so that a
+parent needs neither sign-off's helper nor ``at_mean_arrival``. Both
+sessions time each gate's inputs one by one, as OpenSTA does. The
+interface description, section 11, lists the views, the budgets and the
+checks on them.
 
 The block is one flat level, so there is no hierarchy across which flat
 timing would be needed: sign-off times the whole block at once.
