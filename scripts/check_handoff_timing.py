@@ -3,16 +3,7 @@
 # check_handoff_timing.py: parent session against the layout session
 # ============================================================================
 
-"""Compare the figures of a bare timing session on the hand-off views with
-those of the layout session on the final database, one corner.
-
-The parent session must report no line in check_setup. Its worst setup and
-hold slack, and the worst slack from the inputs of every interface, must lie
-within the tolerance of the layout's. At outputs the hand-off constraints
-drop the reconvergence credit that the layout session takes between the
-launching register and the reference register, so an output figure may be
-lower but never higher by more than the tolerance.
-"""
+"""Compare a bare timing session on the hand-off views with the layout session."""
 
 import argparse
 import sys
@@ -34,7 +25,7 @@ def read_figures(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="timing.tsv of the layout session")
     parser.add_argument("parent", help="timing.tsv of the parent session")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
@@ -68,6 +59,9 @@ def main():
             continue
         parent_slack = float(parent[name][0])
         difference = parent_slack - layout_slack
+        # Plain output delays drop the reconvergence credit that the layout
+        # session takes between the launching and the reference register, so
+        # an output may read lower but not higher
         output = name.endswith("/out")
         within = difference <= arguments.tolerance if output else abs(difference) <= arguments.tolerance
         verdict = "pass" if within else "FAIL"

@@ -3,17 +3,7 @@
 # check_liberty_budgets.py: timing views against the port budgets
 # ============================================================================
 
-"""Check that the block's timing view leaves every port its external budget.
-
-With T the period, U the clock uncertainty, E the external delay of the
-port's interface and A the clock arrival at the reference register (late
-or early, as the constraints take it), each pin must meet:
-
-  input setup      T - U(setup) - A(late) - E(max) - setup >= 0
-  input hold       A(early) + E(min) - U(hold) - hold     >= 0
-  output, latest   T - U(setup) + A(early) - E(max) - clock-to-output(late)  >= 0
-  output, earliest clock-to-output(early) + E(min) - A(late) - U(hold)       >= 0
-"""
+"""Check that the block's timing view leaves every port its external budget."""
 
 import argparse
 import bisect
@@ -181,7 +171,7 @@ def interface(port):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("liberty", help="timing view of one corner")
     parser.add_argument("figures", help="timing.tsv of the layout session of the same corner")
     arguments = parser.parse_args()
@@ -236,6 +226,8 @@ def main():
         external_min = figure(f"external/{group_name}/{side}/min")
         pin_slew = {bound: figure(f"slew/{name}/{bound}") for bound in ("max", "min")}
 
+        # The inequalities of the interface description, section 11.3. The
+        # clock-to-output arcs carry no derate, which the parent's timer adds.
         margins = {}
         for arc in arcs:
             kind = arc.attributes["timing_type"]

@@ -67,7 +67,7 @@ interp delete $reader
 
 proc sdc_word {word} {
   if {[llength $word] > 1 && [lindex $word 0] in {ports pins clocks lib_cells}} {
-    return "\[get_[lindex $word 0] {[lrange $word 1 end]}\]"
+    return "\[get_[lindex $word 0] {[join [lrange $word 1 end]]}\]"
   }
   if {[string is double -strict $word]} {
     return [format %g $word]

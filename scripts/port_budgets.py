@@ -3,13 +3,7 @@
 # port_budgets.py: time left inside the block by interface
 # ============================================================================
 
-"""Print the port budgets from the figures of the layout sessions.
-
-The time inside is the period less the setup uncertainty and the external
-delay. The time used is what the worst path of the interface takes of it,
-setup time and the register's clock offset from the reference included,
-so that it equals the time inside less the slack.
-"""
+"""Print the time left inside the block for each interface and corner."""
 
 import argparse
 import sys
@@ -27,7 +21,7 @@ def read_figures(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("figures", nargs="+", help="timing.tsv of each corner's layout session")
     arguments = parser.parse_args()
 
@@ -47,6 +41,8 @@ def main():
         header += f"  {name + ' used':>8s} {name + ' slack':>9s} {name + ' hold':>8s}"
     print(header)
     for interface, direction in keys:
+        # Used is the time inside less the slack: setup time and the port
+        # register's clock offset from the reference included
         external = float(first[f"external/{interface}/{direction}/max"][0])
         inside = float(first["period"][0]) - float(first["uncertainty/setup"][0]) - external
         row = f"{interface + '_*':8s} {direction:4s} {external:8.0f} {inside:7.0f}"
