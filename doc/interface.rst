@@ -334,12 +334,108 @@ the other three types need no credit.
 9. Latency and throughput
 =========================
 
+9.1 Hit latency
+---------------
+
 The hit latency is counted in clock edges from the edge that loads a
 descriptor into the port register to the edge that loads its first
 translation into the output port register. With ``A`` the edge at which
 ``desc_valid`` and ``desc_ready`` are both high and ``B`` the first edge at
 which ``out_valid`` of that translation is high, the latency is ``B - A -
-1``. For an IOTLB hit without contention it is at most 10 cycles.
+1``. For an IOTLB hit without contention it is at most 10 cycles: the nine
+edges of the pipeline in the specification (section 3) and one edge kept for
+a bus station.
+
+9.2 Bounds without contention
+-----------------------------
+
+The bounds below hold with no other traffic, ``out_ready`` high and the link
+ready. Each is counted like the hit latency and is the edge count derived in
+sections 9.3 to 9.5 plus the station edge of section 9.1, because every path
+shares the hit path from the lane request register to the output register.
+A miss is counted less the response time of its link, ``R - Q``, where ``Q``
+is the edge at which the walk request or leaf read transfers and ``R`` the
+edge at which its response transfers.
+
+The bounds and the bench cases that check them are listed below.
+
+===========================================  ===========================  ==========================
+Case                                         Bound                        Bench case
+===========================================  ===========================  ==========================
+Miss that hits the walk cache (leaf read)    22 cycles beyond ``R - Q``   miss latency
+Miss that misses the walk cache (walk)       22 cycles beyond ``R - Q``   miss latency
+Success resolution, page in the IOTLB        11 cycles to the release     reissue release
+Success resolution, page fetched again       23 cycles beyond ``R - Q``   reissue release
+Lone stream on IOTLB hits                    One translation a cycle      stream rate
+===========================================  ===========================  ==========================
+
+A resolution is counted from the edge at which it is accepted to the edge
+at which the reissued element is first valid on the output port. The cases
+run in ``test=latency``.
+
+9.3 Miss latency
+----------------
+
+The edges of a miss are given below, from the edge ``A`` = 0 that accepts
+the descriptor. Each step that the specification names (sections 4.4 to 4.7)
+takes one edge, and a macro read takes two, as in an IOTLB bank.
+
+================  ================================================================
+Edge              Step
+================  ================================================================
+0 to 6            Hit path to the completion register, with ``hit`` low
+7                 Verdict, and the miss-table entry opens
+8                 The walk-cache macros capture the set
+9                 Tag compare, and the entry waits for its leaf read or walk
+10                Request port register (``axi_arvalid`` or ``ptw_req_valid``)
+11                Request transfers (``Q``)
+R                 Response transfers into its port register
+R + 1             Outcome written into the entry
+R + 2             The IOTLB bank takes the fill and lowers ``lookup_ready``
+R + 4 to R + 6    The fill reads, compares and writes the set
+R + 6             ``done`` announced
+R + 7             Tracker entry from WAIT to REPLAY
+R + 8             Results macro written, entry DONE
+R + 9             Head check, release pick
+R + 10            Output port register
+================  ================================================================
+
+The latency is therefore ``R + 10 = (R - Q) + 21``. A walk and a leaf read
+take the same edges, and the walk-cache fill of a walk runs beside the IOTLB
+fill, so both bounds are 21 plus the station edge, 22 cycles.
+
+9.4 Reissue after a resolution
+------------------------------
+
+The resolution is accepted at edge 0. At edge 1 the tracker takes it and the
+failed entry goes from FAILED to RETRY, as a descriptor reaches the expander
+one edge after its acceptance. At edge 2 the expander takes the reissue
+named by the tracker and its metadata macro captures the address. At edge 3
+the reissue is in the lane request register, which is edge 2 of the hit
+path, so the output port register is loaded at edge 10. With the station
+edge the bound is 11 cycles. A reissue whose page is no longer in the IOTLB
+completes at edge 7 with ``hit`` low and then follows section 9.3 one edge
+later, which gives 23 cycles beyond ``R - Q``.
+
+9.5 Lone stream rate
+--------------------
+
+A stream alone on IOTLB hits releases one translation a cycle, 1,000 per
+1,000 cycles, both for 8-byte elements a page apart and for aligned 64-byte
+elements, which carry 64 bytes a cycle. The release sets the bound, because
+the stream's head lies in one tracker bank, which releases one entry of the
+stream a cycle. The other stages are faster. The expander picks the stream
+every other cycle and makes up to four translations a pick. Four
+consecutive pages lie in four IOTLB banks, and elements of one page share
+one lookup, so the grant never holds a lane of the stream. An entry is held
+from its pick (edge 1) to the release pick (edge 8) and one more edge until
+the count falls, nine cycles, which the 16 entries of the stream cover. The
+translations of a lone stream therefore leave in consecutive cycles from
+its first. The bench sends a lone stream 256 elements in two descriptors and
+requires them to leave in 256 consecutive cycles.
+
+9.6 Sustained workload
+----------------------
 
 The sustained workload measures translations per 1,000 cycles with
 ``out_ready`` held high and every stream busy. It is fixed as follows.
@@ -361,6 +457,19 @@ The sustained workload measures translations per 1,000 cycles with
 Every stream gives the same number of elements, and 1,292 of each 2,048 (63%)
 start a page of their own. The pages fit the IOTLB with at most two in a set. The figure must be at
 least 3,000.
+
+9.7 Bank conflicts
+------------------
+
+A short run characterises the grant when the four translations of a pick
+want one or two IOTLB banks. It has no target. Streams 0 to 3 gather 8-byte
+elements 16 KiB apart, so that a pick's four pages lie in one bank, and
+streams 4 to 7 gather 8-byte elements 8 KiB apart, two banks a pick. Streams
+8 to 15 gather 64-byte elements 64 bytes apart, as in the workload. Each
+stream sends two descriptors of 32 elements a pass, and the pages lie in
+sets of their own. A warm-up pass fills the IOTLB and two further passes are
+measured as the workload is. The run gives 3,151 translations per 1,000
+cycles (``test=latency``, figure ``conflict_translations_per_kcycle``).
 
 10. Reset
 =========
