@@ -1,0 +1,135 @@
+==============================================================
+R12: bounds without contention, retry order and bank conflicts
+==============================================================
+
+The interface description gave no bound on miss latency, on a lone stream's
+rate or on the release of a reissued element, so a mutant that only delayed
+or reordered traffic could not fail any run. Five survivors of the mutant
+draw (runs/r08_mutants.rst) were of that kind. The bounds are now derived
+from the pipeline of the specification in the interface description,
+sections 9.2 to 9.5, and ``test=latency`` checks each of them. The
+retry-order case of ``test=missfull`` was widened so that an order of
+service can fail it, and a bank-conflict run was added as a
+characterisation.
+
+1. Results on the RTL
+=====================
+
+The bounds and the figures of ``test=latency`` on the RTL at seed 1 are
+given below. Figures are the worst over the probes of each case.
+
+===========================================  ===========  ========  ==========
+Case                                         Bound        RTL       Verdict
+===========================================  ===========  ========  ==========
+Miss through a walk, beyond ``R - Q``        22           20        pass
+Miss through a leaf read, beyond ``R - Q``   22           20        pass
+Reissue with its page in the IOTLB           11           12        miss
+Reissue with a new fetch, beyond ``R - Q``   23           23        pass
+Lone stream, 8-byte elements a page apart    256 cycles   256       pass
+Lone stream, 64-byte elements                256 cycles   256       pass
+Hit latency (unchanged)                      10           9         pass
+===========================================  ===========  ========  ==========
+
+The miss probes run six rounds with link response times of 4 to 49 cycles,
+each with a walk on a new level-2 table and then a leaf read through the
+cached table. The reissue probes run eight rounds of one element that fails
+on an unmapped page and is answered by a success resolution, with the page
+put into the IOTLB by another stream in half of the rounds.
+
+The bank-conflict run gives 3,151 translations per 1,000 cycles (2,048
+translations in 650 cycles), against 3,977 for the workload, which has no
+pick that wants one bank twice. It has no target.
+
+.. code-block:: text
+
+   tbu_tb: directed stream rate: streams alone released 256 hits at one a cycle, at most 0 and 0 cycles late
+   tbu_tb: directed miss latency: 6 walks and 6 leaf reads alone, at most 20 and 20 cycles beyond the link, bound 22
+   BENCH FAIL: cycle 12959: reissue release: stream 1 released its hitting reissued element 12 cycles after the success resolution, expected at most 11
+   tbu_tb: directed reissue release: released at most 12 cycles after a success resolution on a hit and 23 beyond the fetch on a miss, bounds 11 and 23
+   FIGURE conflict_translations_per_kcycle 3151
+
+2. Listed misses
+================
+
+Two cases fail on the frozen RTL and stand in ``tb/pending``.
+
+The reissue of an element whose page is in the IOTLB leaves 12 cycles after
+its success resolution, one more than the bound. The derivation lets the
+tracker take the resolution one edge after its acceptance and the expander
+take the reissue the edge after that. The specification names both steps
+but sets no register for either, and the RTL reaches the completion
+register two edges later than the derivation, one of which the station
+edge covers. A reissue that misses stays within its bound of 23 only
+because the RTL's miss path is one edge shorter than the derivation.
+
+The retry-order case now gives each of the twelve waiting streams three
+elements in tracker bank 1. Every freed miss-table entry must go to a stream
+that has not had one yet. On the RTL, streams 0, 4 and 8 take the first nine
+frees, three each, before any other stream is served.
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 11638: retry order: 3 waiting streams served after 4 frees, 1 of them more than once, expected one stream a free; served 0 4 8 0
+   tbu_tb: directed retry order: 12 streams with 3 elements each waiting in tracker bank 1 behind a full miss table, served one a free in the order 0 4 8 0 4 8 0 4 8 1 6 11
+
+Each freed entry goes to the first reissue that reaches the verdict, and the
+round robin of the reissue offers moves on by one stream for every offer,
+whether the miss table takes the reissue or rejects it. About four offers
+fall into the window of one free, so the served stream moves on by four
+streams a free. With one element a stream the served streams dropped out
+and the old case passed with the order 0 4 8 1 6 11 7 3 2 5 9 10. Neither
+the specification nor the interface description states an order of
+service for rejected elements, so the rule of this case is the bench's own.
+
+3. Each check fails when its bound is exceeded
+==============================================
+
+A scratch copy of the bench with the miss bound at 19 and the bound of a
+reissue that misses at 22, on a scratch copy of the RTL whose expander
+makes one translation a pick, gave the failures below. The hit reissue
+fails on the RTL as it stands.
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 12341: stream rate: stream 0 alone with 8-byte elements a page apart released 256 of 256 translations over 511 cycles, expected one a cycle
+   BENCH FAIL: cycle 14469: stream rate: stream 3 alone with 64-byte elements released 256 of 256 translations over 511 cycles, expected one a cycle
+   BENCH FAIL: cycle 15585: miss latency: walk cache miss on vpn 0x00020000 took 20 cycles beyond the 4-cycle walk, expected at most 19
+   BENCH FAIL: cycle 15637: miss latency: walk cache hit on vpn 0x00020003 took 20 cycles beyond the 4-cycle leaf read, expected at most 19
+   BENCH FAIL: cycle 16675: reissue release: stream 4 released its missing reissued element 23 cycles after the success resolution beyond the fetch, expected at most 22
+
+The same scratch RTL gave 996 translations per 1,000 cycles in the
+conflict run. The retry-order case fails on the RTL's own order of service.
+
+4. Cost
+=======
+
+``test=latency`` grew from 9,186 to 16,105 cycles and ``test=missfull``
+from 11,128 to 13,976. The twelve runs take about 0.7 s more than before,
+and the bench check took 195 s with its build.
+
+5. Mutant draw
+==============
+
+Sign-off draws no mutant and measures no coverage while a run fails with
+no mutant on, so the two listed misses also stop the mutant and coverage
+checks, which stand in ``tb/pending`` too. ``make bench`` then ends OPEN
+instead of PASS, and neither bar is judged in CI until the misses are
+settled.
+
+.. code-block:: text
+
+   OPEN  bench        13 of 15 items passed, 439 s
+   OPEN  mutants      0 of 1 items passed, 442 s
+           error run: with no mutant on, run test=latency of tbu_tb does not pass on the RTL as Yosys reads it
+   OPEN  coverage     1 of 2 items passed, 210 s
+           error run: run test=latency of tbu_tb does not pass
+
+A draw on a copy of the bench with the reissue bound at 12 and the
+retry-order check off caught 27 of 30 and 18 of 20, with the five
+survivors of before (runs/r08_mutants.rst, section 3).
+
+6. Not checked
+==============
+
+Gate simulation of the new cases on the synthesized and final netlists was
+not run. The conflict figure comes from one seed.
