@@ -70,7 +70,7 @@ has only one element and leaves once served.
 
 The interface description now bounds an uncontended miss, the release of a
 reissue after a success resolution and a lone stream's rate (section 9), and
-``test=latency`` checks each bound (runs/r12_bounds.rst). The retry-order
+``test=latency`` checks each bound (runs/r13_bounds.rst). The retry-order
 case gives every waiting stream three elements. Two of the new checks fail
 on the RTL and are listed in ``tb/pending``, and sign-off draws no mutant
 while a run fails with no mutant on. The draw was therefore made on a copy

@@ -1,5 +1,5 @@
 ==============================================================
-R12: bounds without contention, retry order and bank conflicts
+R13: bounds without contention, retry order and bank conflicts
 ==============================================================
 
 The interface description gave no bound on miss latency, on a lone stream's
