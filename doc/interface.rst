@@ -364,8 +364,8 @@ Case                                         Bound                        Bench 
 ===========================================  ===========================  ==========================
 Miss that hits the walk cache (leaf read)    22 cycles beyond ``R - Q``   miss latency
 Miss that misses the walk cache (walk)       22 cycles beyond ``R - Q``   miss latency
-Success resolution, page in the IOTLB        11 cycles to the release     reissue release
-Success resolution, page fetched again       23 cycles beyond ``R - Q``   reissue release
+Success resolution, page in the IOTLB        12 cycles to the release     reissue release
+Success resolution, page fetched again       24 cycles beyond ``R - Q``   reissue release
 Lone stream on IOTLB hits                    One translation a cycle      stream rate
 ===========================================  ===========================  ==========================
 
@@ -409,13 +409,14 @@ fill, so both bounds are 21 plus the station edge, 22 cycles.
 
 The resolution is accepted at edge 0. At edge 1 the tracker takes it and the
 failed entry goes from FAILED to RETRY, as a descriptor reaches the expander
-one edge after its acceptance. At edge 2 the expander takes the reissue
-named by the tracker and its metadata macro captures the address. At edge 3
-the reissue is in the lane request register, which is edge 2 of the hit
-path, so the output port register is loaded at edge 10. With the station
-edge the bound is 11 cycles. A reissue whose page is no longer in the IOTLB
-completes at edge 7 with ``hit`` low and then follows section 9.3 one edge
-later, which gives 23 cycles beyond ``R - Q``.
+one edge after its acceptance. At edge 2 the entry is loaded into the
+tracker bank's offer register (specification, section 4.7). At edge 3 the
+expander takes the reissue and its metadata macro captures the address, and
+at edge 4 the reissue is in the lane request register, which is edge 2 of
+the hit path, so the output port register is loaded at edge 11. With the
+station edge the bound is 12 cycles. A reissue whose page is no longer in
+the IOTLB completes at edge 8 with ``hit`` low and then follows section 9.3
+one edge later, which gives 24 cycles beyond ``R - Q``.
 
 9.5 Lone stream rate
 --------------------
@@ -468,7 +469,7 @@ streams 4 to 7 gather 8-byte elements 8 KiB apart, two banks a pick. Streams
 8 to 15 gather 64-byte elements 64 bytes apart, as in the workload. Each
 stream sends two descriptors of 32 elements a pass, and the pages lie in
 sets of their own. A warm-up pass fills the IOTLB and two further passes are
-measured as the workload is. The run gives 3,151 translations per 1,000
+measured as the workload is. The run gives 3,256 translations per 1,000
 cycles (``test=latency``, figure ``conflict_translations_per_kcycle``).
 
 10. Reset

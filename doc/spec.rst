@@ -299,6 +299,15 @@ DONE        Translated. Released at the head: FREE. Invalidate requeue: RETRY.
   pick, ``released`` tells the expander, and the entry is FREE. An output
   skid of one stage holds picks that meet a low ``out_ready``; no pick is made
   unless the skid has room.
+* Reissue offer: each tracker bank holds one offer in a register, loaded
+  while it is empty with an entry in RETRY. The offer is picked round robin
+  over the streams that have such an entry in the bank, starting after the
+  stream whose miss the miss table last accepted in the bank, and then the
+  lowest slot of that stream. The offer is valid while ``retry_allowed`` is
+  high and no invalidate is in progress, and it is taken when the expander
+  acknowledges it. Several reissues can reach the miss table for one freed
+  entry, and only the first is accepted, so the round robin follows
+  accepts, not offers.
 * ``idle`` is high when no entry is in PEND, MISS, WAIT, REPLAY or FAULT.
 
 4.8 Page-request queue

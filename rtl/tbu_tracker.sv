@@ -434,18 +434,31 @@ module tbu_tracker
   end
 
   // ---- Reissue offers -------------------------------------------------------------------
-  // One RETRY entry a bank, round robin over streams, then the lowest row
+  // One RETRY entry a bank, round robin over streams, then the lowest row.
+  // The round robin starts after the stream whose miss the miss table last
+  // took in this bank, not after the last offer: several reissues race for
+  // each freed miss-table entry and all but one are rejected, so moving on
+  // at every offer would serve a few streams again and again.
   for (genvar b = 0; b < TRACK_BANKS; b++) begin : g_offer
-    logic [STREAMS-1:0] streams;
-    logic [STREAMS-1:0] stream_pick;
-    logic [ROWS-1:0]    rows;
-    logic               load;
+    logic [STREAMS-1:0]  streams;
+    logic [STREAMS-1:0]  stream_pick;
+    logic [ROWS-1:0]     rows;
+    logic                load;
+    logic [STREAM_W-1:0] served_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        served_q <= '0;
+      end else if (verdict_valid[b] && verdict[b].accept) begin
+        served_q <= verdict[b].stream;
+      end
+    end
 
     always_comb begin
       for (int s = 0; s < STREAMS; s++) begin
         streams[s] = |retry_candidate[b][s];
       end
-      stream_pick = pick16(streams, offer_word_q[b][WORD_W-1:2]);
+      stream_pick = pick16(streams, served_q);
       rows        = '0;
       for (int s = 0; s < STREAMS; s++) begin
         rows = rows | (stream_pick[s] ? retry_candidate[b][s] : '0);
