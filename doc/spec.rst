@@ -498,10 +498,13 @@ apart, or a north group leaves the span that it faces.
 10. RTL freeze
 ==============
 
-The RTL is frozen at commit 76b54ed, the last change to ``rtl/``, together
-with the outline of section 9. The whole sign-off run R09 found no miss in
-the RTL: the bench passes on the RTL, the synthesized netlist and the final
-netlist, equivalence holds, and coverage reaches 99.4 % of lines and
-99.1 % of branches. A later change to ``rtl/`` needs a reason from a
-sign-off report, a review finding or a failing test, and is recorded with
-that reason in ``runs/``.
+The RTL was first frozen at commit 76b54ed, together with the outline of
+section 9, after the whole sign-off run R09 found no miss in the RTL. A
+later change to ``rtl/`` needs a reason from a sign-off report, a review
+finding or a failing test, and is recorded with that reason in ``runs/``.
+
+One change followed. The bench's retry-order case, widened to three
+waiting elements a stream, showed that the reissue round robin served a
+few streams again and again behind a full miss table. Commit c23df32 made
+the round robin follow the miss table's accepts (section 4.7,
+runs/r13_bounds.rst), and the RTL is frozen again at that commit.
