@@ -6,6 +6,7 @@ include tools/tools.mk
 include model/model.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
+export THREADS
 
 DESIGN   := tbu
 SYNTH    := build/synth

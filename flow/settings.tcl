@@ -3,7 +3,8 @@
 # ============================================================================
 
 set design  tbu
-set threads 8
+# Runs repeat exactly at a fixed thread count, which make's THREADS sets
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set build   build/flow
 
 # ============================================================================
