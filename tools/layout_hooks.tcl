@@ -1,0 +1,10 @@
+# ============================================================================
+# layout_hooks.tcl: laypnr commands behind the flow's own procs
+# ============================================================================
+
+# Layer range of single nets, such as M6-M7. Global and detailed routing
+# keep to it, and the repairs pass it on to the nets behind new buffers.
+# Non-default rules do not move a net's layers in laypnr.
+proc route_net_layers {nets layers} {
+  set_net_routing -layers $layers [lmap net $nets { get_nets [$net getName] }]
+}
