@@ -105,7 +105,8 @@ $(FLOW)/cts/inputs.sha256: $(FLOW)/place/$(DESIGN).odb $(SDC) flow/cts.tcl $(COR
 $(FLOW)/cts/$(DESIGN).odb: $(FLOW)/cts/inputs.sha256
 	$(call layout,$(@D),flow/cts.tcl)
 
-$(FLOW)/route/inputs.sha256: $(FLOW)/cts/$(DESIGN).odb $(SDC) flow/route.tcl $(CORNERS) $(SETTINGS) FORCE
+$(FLOW)/route/inputs.sha256: $(FLOW)/cts/$(DESIGN).odb $(SDC) flow/route.tcl flow/bus_layers.tcl tools/layout_hooks.tcl \
+  $(CORNERS) $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW)/route/$(DESIGN).odb: $(FLOW)/route/inputs.sha256

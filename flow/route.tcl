@@ -21,6 +21,10 @@ set_dont_use $layout_dont_use
 # M8 and M9 carry the power mesh alone
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Long bus wires keep to their planned pair from the first global route on,
+# and the repairs pass the pair on to the nets behind new buffers
+source flow/bus_layers.tcl
+
 # ---- Global route ------------------------------------------------------------
 
 # The router writes a congestion report only where it finds congestion

@@ -165,3 +165,24 @@ set layout_dont_use [lsearch -all -inline -not -regexp $dont_use {^(SDF|ICG)}]
 
 # Fan-out above this gets a buffer tree, scan_en among them
 set max_fanout 32
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Long buses: source registers and destination, each a regular expression on
+# the instance or port names of the synthesized netlist, and the layer pair
+# of their long wires (doc/bus_plan.rst)
+set buses {
+  Lookup      {^u_xbar\.(g_lookup\[\d\]\.request|lookup_valid)\[}                {cells {^g_bank\[\d\]\.u_tlb_bank\.}}          M6-M7
+  Result      {^g_bank\[\d\]\.u_tlb_bank\.res\[}                                 {cells {^u_xbar\.g_pipe\[\d\]\.completion\[}}  M6-M7
+  Completion  {^u_xbar\.(g_pipe\[\d\]\.completion|comp_valid)\[}                {cells {^u_tracker\.}}                         M6-M7
+  Miss        {^u_xbar\.(g_pipe\[\d\]\.completion|comp_valid)\[}                {cells {^u_miss\.}}                            M6-M7
+  Fill        {^u_miss\.fill(_valid)?\[}                                        {cells {^g_bank\[\d\]\.u_tlb_bank\.}}          M6-M7
+  Release     {^u_tracker\.u_release\.(g_lane\[\d\]\.out_lane_q|out_valid_q)\[} {ports {^out_(data|valid)\[}}                  M4-M5
+  Descriptor  {^u_ingress\.(port_|context_table\[)}                             {cells {^u_expander\.}}                        M6-M7
+}
+
+# Bus nets whose pins span at least this half perimeter, in um, take the
+# pair; shorter ones stay free
+set bus_haul_length 20.0
