@@ -473,15 +473,23 @@ vt-check:
 
 # ---- Bus plan ----------------------------------------------------------------
 
-# A copy of the plan with one width changed must fail
+# Copies of the plan with one width and with one bus's layer pair changed
+# must fail
+BUS_CASES := width layers
+
 bus-check:
 	rm -rf $(PHYS)/bus_case
 	mkdir -p $(PHYS)/bus $(PHYS)/bus_case
-	sed -f tests/cases/bus_plan_width.sed doc/bus_plan.rst > $(PHYS)/bus_case/bus_plan.rst
-	! cmp -s doc/bus_plan.rst $(PHYS)/bus_case/bus_plan.rst
-	! $(ROUTED) CHECK_PLAN=$(PHYS)/bus_case/bus_plan.rst CHECK_REPORT=$(PHYS)/bus_case/buses.rpt \
+	for case in $(BUS_CASES); do \
+	  sed -f tests/cases/bus_plan_$$case.sed doc/bus_plan.rst > $(PHYS)/bus_case/bus_plan_$$case.rst; \
+	  ! cmp -s doc/bus_plan.rst $(PHYS)/bus_case/bus_plan_$$case.rst || { echo "bus-check: case $$case changes nothing"; exit 1; }; \
+	done
+	! $(ROUTED) CHECK_PLAN=$(PHYS)/bus_case/bus_plan_width.rst CHECK_REPORT=$(PHYS)/bus_case/width.rpt \
 	  $(call layout,$(PHYS)/bus_case,scripts/check_buses.tcl)
-	grep "^FAIL  Lookup: width" $(PHYS)/bus_case/buses.rpt
+	grep "^FAIL  Lookup: width" $(PHYS)/bus_case/width.rpt
+	! $(ROUTED) CHECK_PLAN=$(PHYS)/bus_case/bus_plan_layers.rst CHECK_REPORT=$(PHYS)/bus_case/layers.rpt \
+	  $(call layout,$(PHYS)/bus_case,scripts/check_buses.tcl)
+	grep "^FAIL  Result: .* long-haul wire on M4 M5" $(PHYS)/bus_case/layers.rpt
 	$(ROUTED) CHECK_PLAN=doc/bus_plan.rst CHECK_REPORT=$(PHYS)/bus/buses.rpt \
 	  $(call layout,$(PHYS)/bus,scripts/check_buses.tcl) || (cat $(PHYS)/bus/buses.rpt; exit 1)
 	cat $(PHYS)/bus/buses.rpt

@@ -5,27 +5,28 @@
 source flow/settings.tcl
 
 # ============================================================================
-# Buses
+# Rules
 # ============================================================================
 
-# Name, source registers and destination, each a regular expression on the
-# instance or port names of the synthesized netlist
-set buses {
-  Lookup      {^u_xbar\.(g_lookup\[\d\]\.request|lookup_valid)\[}                {cells {^g_bank\[\d\]\.u_tlb_bank\.}}
-  Result      {^g_bank\[\d\]\.u_tlb_bank\.res\[}                                 {cells {^u_xbar\.g_pipe\[\d\]\.completion\[}}
-  Completion  {^u_xbar\.(g_pipe\[\d\]\.completion|comp_valid)\[}                {cells {^u_tracker\.}}
-  Miss        {^u_xbar\.(g_pipe\[\d\]\.completion|comp_valid)\[}                {cells {^u_miss\.}}
-  Fill        {^u_miss\.fill(_valid)?\[}                                        {cells {^g_bank\[\d\]\.u_tlb_bank\.}}
-  Release     {^u_tracker\.u_release\.(g_lane\[\d\]\.out_lane_q|out_valid_q)\[} {ports {^out_(data|valid)\[}}
-  Descriptor  {^u_ingress\.(port_|context_table\[)}                             {cells {^u_expander\.}}
-}
+# The buses, their sources and destinations come from flow/settings.tcl; the
+# planned figures from the plan's table
 
 # Registers that a path may cross between source and destination
 set max_stations 2
 
-# Repeater counts may move by 10 % of the plan, and by two cells at least
-set repeater_share 0.10
+# Bus wires whose pins span at least the flow's haul length (half
+# perimeter) are long-haul wires, of which this share must lie on the
+# planned pair
+set haul_length $bus_haul_length
+set layer_share 0.90
+
+# In-line repeaters may differ from the plan by 5 % of the width, and by
+# two cells at least
+set repeater_share 0.05
 set repeater_least 2
+
+# Signals stay on M1 to M7
+set top_signal_layer M7
 
 # Scan shift and test enables carry no bus data
 set test_pins {SE SI}
@@ -98,25 +99,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Half perimeter of the pins of a net, in um
+proc pin_span {net} {
+  global dbu
+  set xs {}
+  set ys {}
+  foreach pin [concat [$net getITerms] [$net getBTerms]] {
+    set box [$pin getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}
+}
+
 # ---- Wire layers -------------------------------------------------------------
 
-# A point that follows a point, a via or a junction ends a segment on the
-# current layer. A via alone, such as the drop to an M1 pin, is no segment.
+# Length of a wire on each layer, in database units. A path, a junction or a
+# short starts anew; a via keeps the point, so that the next segment starts
+# there on the via's other layer.
 set decoder [odb::dbWireDecoder]
-proc wire_layers {wire} {
+proc layer_lengths {wire} {
   global decoder
-  set found    {}
-  set previous ""
-  set starts   [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA \
-                  $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_JUNCTION]
+  set lengths [dict create]
+  set last    {}
   $decoder begin $wire
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {($op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT) && $previous in $starts} {
-      dict set found [[$decoder getLayer] getName] 1
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                  $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last]} {
+        set step [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        dict incr lengths [[$decoder getLayer] getName] $step
+      }
+      set last $point
     }
-    set previous $op
   }
-  dict keys $found
+  return $lengths
 }
 
 # ============================================================================
@@ -224,7 +248,7 @@ proc backward {hits reached source_nets stations} {
 # ============================================================================
 
 set measured [dict create]
-foreach {bus source_pattern destination} $buses {
+foreach {bus source_pattern destination -} $buses {
   set started [clock milliseconds]
 
   # Sources and their nets
@@ -291,21 +315,42 @@ foreach {bus source_pattern destination} $buses {
     }
   }
 
-  # Layers and lengths
-  set layers  {}
+  # Layers and lengths of every wire, and the long-haul wires among them
+  set layers  [dict create]
   set length  0
   set longest 0
+  set haul    [dict create]
   foreach net $wires {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach layer [wire_layers $wire] {
-      dict set layers $layer 1
+    set lengths [layer_lengths $wire]
+    dict for {layer step} $lengths {
+      dict incr layers $layer $step
     }
     incr length [$wire getLength]
     set longest [expr {max($longest, [$wire getLength])}]
+    if {[pin_span $net] >= $haul_length} {
+      dict set haul $net $lengths
+    }
   }
   set levels [lmap layer [dict keys $layers] { list [[$tech findLayer $layer] getRoutingLevel] $layer }]
-  set layers [lmap level [lsort -integer -index 0 $levels] { lindex $level 1 }]
+  set used   [lmap level [lsort -integer -index 0 $levels] { lindex $level 1 }]
+
+  # Repeaters in line on the haul: each is the only load of a long-haul
+  # wire and drives the next one. Buffers that take part of the loads off a
+  # wire for timing or fan-out are not counted.
+  set haul_repeaters 0
+  foreach net [dict keys $haul] {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
+    set inst [[lindex $loads 0] getInst]
+    if {![dict exists $repeater_masters [[$inst getMaster] getName]]} continue
+    foreach output [outputs $inst] {
+      if {[dict exists $haul [$output getNet]]} {
+        incr haul_repeaters
+      }
+    }
+  }
 
   # Worst setup path at SS, hop by hop where there are stations
   set from [lmap inst [concat $sources [dict keys $stations_found]] { sta::db_to_sta_inst $inst }]
@@ -335,8 +380,9 @@ foreach {bus source_pattern destination} $buses {
   }
 
   dict set measured $bus [dict create \
-    sources [llength $sources] width $width stations $stations layers $layers repeaters $repeaters \
-    slack $slack endpoint $endpoint nets [llength $wires] sinks [llength $hits] \
+    sources [llength $sources] width $width stations $stations layers $used haul $haul \
+    repeaters $haul_repeaters all_repeaters $repeaters slack $slack endpoint $endpoint \
+    nets [llength $wires] sinks [llength $hits] haul_nets [dict size $haul] \
     length [expr {double($length) / $dbu}] longest [expr {double($longest) / $dbu}] \
     seconds [expr {([clock milliseconds] - $started) / 1000.0}]]
 }
@@ -352,6 +398,22 @@ proc slack_text {slack} {
   format "%+.1f ps" [expr {floor($slack * 10) / 10}]
 }
 
+# Long-haul wire of a bus on each layer, in um
+proc haul_lengths {figures} {
+  global dbu
+  set sums [dict create]
+  dict for {net lengths} [dict get $figures haul] {
+    dict for {layer step} $lengths {
+      dict set sums $layer [expr {[on_layer $sums $layer] + double($step) / $dbu}]
+    }
+  }
+  return $sums
+}
+
+proc on_layer {sums layer} {
+  expr {[dict exists $sums $layer] ? [dict get $sums $layer] : 0.0}
+}
+
 set rule "===========  =====  ========  =======================  =========  ==========="
 say "Measured"
 say ""
@@ -365,10 +427,27 @@ dict for {bus figures} $measured {
 }
 say $rule
 say ""
-say [format "%-11s  %7s  %5s  %5s  %10s  %11s  %6s" Bus Sources Pins Nets "Wire, um" "Longest, um" Time]
+say "Long-haul wire (pins $haul_length um or more apart) by layer"
+say ""
+set signal_levels {}
+for {set level 1} {$level <= [[$tech findLayer $top_signal_layer] getRoutingLevel]} {incr level} {
+  lappend signal_levels [[$tech findRoutingLayer $level] getName]
+}
+say [format "%-11s  %5s  %9s  %s" Bus Nets "Wire, um" [join [lmap layer $signal_levels { format %5s $layer }] "  "]]
+dict for {bus figures} $measured {
+  set sums  [haul_lengths $figures]
+  set total [tcl::mathop::+ 0.0 {*}[dict values $sums]]
+  set shares [lmap layer $signal_levels {
+    format "%4.0f%%" [expr {$total > 0 ? 100 * [on_layer $sums $layer] / $total : 0}]
+  }]
+  say [format "%-11s  %5d  %9.0f  %s" $bus [dict get $figures haul_nets] $total [join $shares "  "]]
+}
+say ""
+say [format "%-11s  %7s  %5s  %5s  %10s  %11s  %9s  %6s" Bus Sources Pins Nets "Wire, um" "Longest, um" Repeaters Time]
 dict for {bus figures} $measured {
   dict with figures {
-    say [format "%-11s  %7d  %5d  %5d  %10.0f  %11.1f  %5.1fs" $bus $sources $sinks $nets $length $longest $seconds]
+    say [format "%-11s  %7d  %5d  %5d  %10.0f  %11.1f  %9d  %5.1fs" $bus $sources $sinks $nets $length $longest \
+      $all_repeaters $seconds]
   }
 }
 say ""
@@ -433,6 +512,11 @@ proc check {ok message} {
 }
 
 lassign [plan_table $::env(CHECK_PLAN)] header rows
+foreach column {Width Stations Layers Repeaters Slack*} {
+  if {[lsearch -glob $header $column] < 0} {
+    error "check_buses: the plan's table has no column $column"
+  }
+}
 set planned [dict create]
 foreach row $rows {
   dict set planned [lindex $row 0] [dict create \
@@ -461,14 +545,29 @@ dict for {bus figures} $measured {
   check [expr {[dict get $figures stations] eq [dict get $plan stations]}] \
     "$bus: stations [dict get $figures stations], plan [dict get $plan stations]"
 
-  set outside [lmap layer [dict get $figures layers] { expr {$layer ni [dict get $plan layers] ? $layer : [continue]} }]
-  check [expr {[llength $outside] == 0}] \
-    "$bus: layers [dict get $figures layers], plan [dict get $plan layers]"
+  set pair  [dict get $plan layers]
+  set sums  [haul_lengths $figures]
+  set total [tcl::mathop::+ 0.0 {*}[dict values $sums]]
+  set on    [tcl::mathop::+ 0.0 {*}[lmap layer $pair { on_layer $sums $layer }]]
+  if {$total > 0} {
+    check [expr {[llength $pair] == 2 && $on >= $layer_share * $total}] \
+      [format "%s: %.1f %% of %.0f um long-haul wire on %s, plan %.0f %% at least" $bus [expr {100 * $on / $total}] \
+        $total [join $pair " "] [expr {100 * $layer_share}]]
+  } else {
+    check 0 "$bus: no long-haul wire to hold to [join $pair " "]"
+  }
+
+  set top [[$tech findLayer $top_signal_layer] getRoutingLevel]
+  set above [lmap layer [dict get $figures layers] {
+    expr {[[$tech findLayer $layer] getRoutingLevel] > $top ? $layer : [continue]}
+  }]
+  check [expr {[llength $above] == 0}] "$bus: layers [dict get $figures layers], none above $top_signal_layer"
 
   set repeaters [dict get $figures repeaters]
-  set allowed   [expr {max($repeater_least, $repeater_share * [dict get $plan repeaters])}]
-  check [expr {abs($repeaters - [dict get $plan repeaters]) <= $allowed}] \
-    [format "%s: %d repeaters, plan %d within %.0f" $bus $repeaters [dict get $plan repeaters] $allowed]
+  set allowed   [expr {max($repeater_least, round($repeater_share * [dict get $figures width]))}]
+  check [expr {[string is integer -strict [dict get $plan repeaters]] && \
+               abs($repeaters - [dict get $plan repeaters]) <= $allowed}] \
+    [format "%s: %d repeaters along the haul, plan %s within %d" $bus $repeaters [dict get $plan repeaters] $allowed]
 
   set slack      [dict get $figures slack]
   set plan_slack [lindex [dict get $plan slack] 0]
