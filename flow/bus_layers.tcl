@@ -7,10 +7,11 @@ source tools/layout_hooks.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Buffers and inverters, the latter marked
 set repeater_masters {}
 foreach cell [get_lib_cells */*] {
   if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-    dict set repeater_masters [get_name $cell] 1
+    dict set repeater_masters [get_name $cell] [get_property $cell is_inverter]
   }
 }
 
@@ -35,8 +36,9 @@ proc pin_span {net} {
 # ---- Bus nets ----------------------------------------------------------------
 
 # The nets of a bus run from its source registers through buffers and
-# inverters. Those that span the haul length take the bus's pair.
-foreach {bus source_pattern destination layers} $buses {
+# inverters
+proc bus_nets {source_pattern} {
+  global block repeater_masters
   set queue {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -63,9 +65,98 @@ foreach {bus source_pattern destination layers} $buses {
       }
     }
   }
+  dict keys $seen
+}
 
+proc loads_of {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# ---- In-line repeaters from placement ----------------------------------------
+
+# Placement buffers the bus wires on the average wire estimate, about 75 um
+# apart, before their layers are known. The planned pair needs no repeater
+# under its spacing, so a repeater that is the only load of a long bus wire
+# and drives another one comes out here, an inverter together with the
+# inverter that drives it. The repairs on global routes then buffer what the
+# pair needs. Repeaters on paths with less than spare_slack ps stay, because
+# there the repairs placed them for timing, and taking them out cost the
+# completion bus 43 ps.
+set spare_slack 300.0
+estimate_parasitics -placement
+
+set removed 0
+set gone_nets [dict create]
+foreach {bus source_pattern destination layers} $buses {
+  foreach net [bus_nets $source_pattern] {
+    if {[dict exists $gone_nets $net] || [pin_span $net] < $bus_haul_length} continue
+    set loads [loads_of $net]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
+    set repeater [[lindex $loads 0] getInst]
+    set master   [[$repeater getMaster] getName]
+    if {![dict exists $repeater_masters $master]} continue
+    set after [output_net $repeater]
+    if {$after eq "NULL" || [llength [$after getBTerms]] || [pin_span $after] < $bus_haul_length} continue
+    set slack [get_property [sta::db_to_sta_pin [lindex $loads 0]] slack_max]
+    if {![string is double -strict $slack] || $slack < $spare_slack} continue
+
+    # A buffer hands its loads to its input net, an inverter pair to the
+    # input of the first inverter
+    set cells [list $repeater]
+    set nets  [list $after]
+    set keep  $net
+    if {[dict get $repeater_masters $master]} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} continue
+      set first [$driver getInst]
+      set first_master [[$first getMaster] getName]
+      if {![dict exists $repeater_masters $first_master] || ![dict get $repeater_masters $first_master]} continue
+      set keep [[lindex [lmap iterm [$first getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+      if {$keep eq "NULL"} continue
+      lappend cells $first
+      lappend nets $net
+    }
+    foreach load [loads_of $after] {
+      $load disconnect
+      $load connect $keep
+    }
+    foreach cell $cells {
+      odb::dbInst_destroy $cell
+    }
+    foreach gone $nets {
+      dict set gone_nets $gone 1
+      odb::dbNet_destroy $gone
+    }
+    incr removed [llength $cells]
+  }
+}
+puts "bus_layers: $removed in-line repeaters from placement removed"
+
+# ---- Layer pairs ---------------------------------------------------------------
+
+# Bus nets that span the haul length take the bus's pair
+foreach {bus source_pattern destination layers} $buses {
+  set nets [bus_nets $source_pattern]
   set long {}
-  foreach net [dict keys $seen] {
+  foreach net $nets {
     if {[pin_span $net] >= $bus_haul_length} {
       lappend long $net
     }
@@ -74,5 +165,5 @@ foreach {bus source_pattern destination layers} $buses {
     error "bus_layers: $bus has no net of $bus_haul_length um or more"
   }
   route_net_layers $long $layers
-  puts [format "bus_layers: %-11s %4d of %4d nets on %s" $bus [llength $long] [dict size $seen] $layers]
+  puts [format "bus_layers: %-11s %4d of %4d nets on %s" $bus [llength $long] [llength $nets] $layers]
 }
