@@ -98,8 +98,8 @@ proc output_net {inst} {
 # and drives another one comes out here, an inverter together with the
 # inverter that drives it. The repairs on global routes then buffer what the
 # pair needs. Repeaters on paths with less than spare_slack ps stay, because
-# there the repairs placed them for timing, and taking them out cost the
-# completion bus 43 ps.
+# there the repairs placed them for timing. Taken out as well, they left the
+# first global routes at -66.6 ps.
 set spare_slack 300.0
 estimate_parasitics -placement
 
