@@ -140,7 +140,7 @@ reports all of them but holds only the in-line count to the plan.
 Placement repairs the wires before the layers are known, on the flow's
 average signal wire (32.3 ohm/um and 0.173 fF/um). On that wire the
 spacing for the INVx2 that the repair chooses is 77 um, well under what M6
-and M7 allow, and the result bus got one in-line inverter a bit, about
+and M7 allow, and 69 of the 124 result bits got an in-line inverter about
 75 um from the source. The routing stage takes such repeaters out before
 global routing (section 7).
 
@@ -289,6 +289,8 @@ Setup slack at SS, global route             +37.1 ps         +30.3 ps         +3
 Setup slack at SS, routing stage            +22.4 ps         +20.5 ps         +21.9 ps
 Setup slack at SS, final                    +32.8 ps         +23.5 ps         +28.7 ps
 Hold slack, final, SS and FF                +21.3, +9.3 ps   +18.0, +9.3 ps   +26.9, +9.5 ps
+Setup slack at SS, sign-off                 +41.0 ps         not run          +32.7 ps
+Hold slack, sign-off                        +9.0 ps          not run          +9.7 ps
 Hold buffers, routing stage                 1,972            2,035            2,076
 Router violations                           0                0                0
 Signal wire length, final                   715,353 um       716,726 um       716,210 um
@@ -298,11 +300,15 @@ Completion bus slack, final                 +107.9 ps        +130.6 ps        +8
 
 Every gcell edge over the adjusted capacity has free tracks, and detailed
 routing ends without violations. The setup slack at global route is that
-of the routes before any repair.
+of the routes before any repair. The sign-off figures come from
+sign-off's slack check alone, with 4 cores. Its equivalence check also
+passes on the flow's layout, so the final netlist, with the placement
+repeaters taken out, is proved equal to the synthesized one.
 
-The flow costs the block 4.1 ps of final setup slack, none of it on a bus.
-In the final layout the worst path lies inside the expander
-(``stage_desc[21]`` to ``lane_req[62]``) and crosses no bus. It met with
+The flow costs the block 4.1 ps of final setup slack in the flow's own
+timing and 8.3 ps in sign-off's, none of it on a bus. In both the worst
+path lies inside the expander (``stage_desc[21]`` to ``lane_req[62]``) and
+crosses no bus. It met with
 67.5 ps in the layout without pairs, and the repairs on the new global
 routes gave it three LVT gates for SLVT ones and a BUFx2 for a BUFx3.
 
