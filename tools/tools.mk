@@ -49,6 +49,12 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# ---- Routing -----------------------------------------------------------------
+
+# Procs that the routing stage calls where the layout tool's commands differ
+# from OpenROAD's
+ROUTE_HOOK := tools/layout_hooks.tcl
+
 # ---- Hand-off views ----------------------------------------------------------
 
 # Timer settings that the view sessions source after reading the parasitics
