@@ -105,12 +105,12 @@ $(FLOW)/cts/inputs.sha256: $(FLOW)/place/$(DESIGN).odb $(SDC) flow/cts.tcl $(COR
 $(FLOW)/cts/$(DESIGN).odb: $(FLOW)/cts/inputs.sha256
 	$(call layout,$(@D),flow/cts.tcl)
 
-$(FLOW)/route/inputs.sha256: $(FLOW)/cts/$(DESIGN).odb $(SDC) flow/route.tcl flow/bus_layers.tcl tools/layout_hooks.tcl \
+$(FLOW)/route/inputs.sha256: $(FLOW)/cts/$(DESIGN).odb $(SDC) flow/route.tcl flow/bus_layers.tcl $(ROUTE_HOOK) \
   $(CORNERS) $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW)/route/$(DESIGN).odb: $(FLOW)/route/inputs.sha256
-	$(call layout,$(@D),flow/route.tcl)
+	ROUTE_HOOK=$(ROUTE_HOOK) $(call layout,$(@D),flow/route.tcl)
 
 $(FLOW)/final/inputs.sha256: $(FLOW)/route/$(DESIGN).odb $(SDC) flow/final.tcl $(CORNERS) $(SETTINGS) FORCE
 	$(stamp)

@@ -2,7 +2,11 @@
 # bus_layers.tcl: long-haul layer pairs of the bus nets
 # ============================================================================
 
-source tools/layout_hooks.tcl
+# The layout tool's commands behind route_net_layers
+if {![info exists ::env(ROUTE_HOOK)]} {
+  error "bus_layers: ROUTE_HOOK names no file that defines route_net_layers"
+}
+source $::env(ROUTE_HOOK)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
