@@ -21,7 +21,7 @@ EQUIVALENCE_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | t
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route final image sources ir ir-final ci-flow equivalence early check-floorplan views FORCE
-.PHONY: pin-files port-budgets handoff-check liberty-check
+.PHONY: pin-files port-budgets handoff-check liberty-check release
 
 synth:     $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOW)/floorplan/$(DESIGN).odb
@@ -503,8 +503,15 @@ bus-check:
 # The hand-off views and the whole sign-off of the final layout, whose
 # figures go to runs/signoff.csv, then the project's own checks of what it
 # does not measure
+SIGNOFF_JOBS ?= 8
+
 signoff: views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --record || status=1; \
-	$(MAKE) sim-checks clock-check vt-check bus-check handoff-check liberty-check || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) sim-checks clock-check vt-check bus-check handoff-check liberty-check check-floorplan || status=1; \
 	exit $$status
+
+# The release run compares its figures with runs/signoff.csv and allows
+# nothing open
+release: views
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release

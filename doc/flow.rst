@@ -291,12 +291,17 @@ from BUFx12f, BUFx6f and BUFx4f with a skew limit of 40 ps.
 
 The 28 clock pins of the 19 memories leave the clock net while the tree is
 built, because the tree builder would give them a tree of their own,
-clocked well before the registers. Afterwards each memory gets a twin of
-the leaf buffer that serves the nearest register on the ungated tree, fed
-from the same net and placed at the memory's clock pin. The memory is then
-clocked with the registers, and no register's leaf net carries its pin and
-wire. A first version that hung the pins on those leaf nets made the
-registers on them up to 50 ps late and the register skew 61 ps.
+clocked well before the registers. Afterwards each memory gets a leaf
+buffer of its own, fed from the same net as the leaf buffer that serves the
+nearest register on the ungated tree and placed at the memory's clock pin.
+The memory is then clocked with the registers, and no register's leaf net
+carries its pin and wire. A first version that hung the pins on those leaf
+nets made the registers on them up to 50 ps late and the register skew
+61 ps. The memory's buffer is a BUFx12f, because a memory's clock pins load
+it with about 50 fF. A copy of the neighbouring leaf buffer, which was a
+BUFx4f at the metadata macros in run R14, gave 163 ps of slew there and
+clocked those macros 90 ps after the mean register at SS, so that the skew
+over every sink reached 80.2 ps.
 
 The constraints are then read again with ``::clock_tree_built`` set, so
 that port budgets count from the mean clock arrival, after the wires are

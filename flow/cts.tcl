@@ -101,9 +101,12 @@ if {![llength $leaves]} {
   error "cts: no register hangs on a buffered, ungated clock net"
 }
 
-# Each memory gets a leaf buffer of its own, a twin of the one that serves
-# the nearest register, fed from the same net. Its clock then arrives with
-# the registers' and their leaf nets keep their load.
+# Each memory gets a leaf buffer of its own, fed from the same net as the
+# one that serves the nearest register. Its clock then arrives with the
+# registers' and their leaf nets keep their load. The buffer is the tree's
+# strongest, not a copy of that leaf: a memory's clock pins load it with
+# about 50 fF, on which a BUFx4f gave 163 ps of slew and clocked the
+# metadata macros 90 ps after the registers at SS.
 set memories [dict create]
 foreach iterm $memory_pins {
   dict lappend memories [$iterm getInst] $iterm
@@ -121,7 +124,7 @@ dict for {memory pins} $memories {
     }
   }
   set name   [string map {\\ {} [ _ ] _ . _} [$memory getName]]
-  set buffer [odb::dbInst_create $block [$twin getMaster] clkbuf_memory_$name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_memory_$name]
   set net    [odb::dbNet_create $block clknet_memory_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$twin findITerm A] getNet]
@@ -131,7 +134,7 @@ dict for {memory pins} $memories {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by a twin of %s, %.1f um away" [$memory getName] [$twin getName] [expr {double($least) / [$block getDbUnitsPerMicron]}]]
+  puts [format "cts: %s clocked beside %s, %.1f um away" [$memory getName] [$twin getName] [expr {double($least) / [$block getDbUnitsPerMicron]}]]
 }
 global_connect
 detailed_placement
