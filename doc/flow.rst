@@ -331,7 +331,12 @@ extracted parasitics.
 ===========
 
 Signals are routed on M2 to M7 and clock nets on M4 to M7, and M8 and M9
-carry the power mesh alone. Global routing uses 75 % of each layer's tracks. The wires are
+carry the power mesh alone. Before the first global route,
+``flow/bus_layers.tcl`` applies the layer plan of the bus plan
+(``doc/bus_plan.rst``, section 7): it takes placement's in-line repeaters
+off bus wires whose paths keep 300 ps of slack, and gives every bus net
+whose pins span 20 um or more the layer pair of its bus as a range of its
+own. Global routing uses 75 % of each layer's tracks. The wires are
 then estimated from the routes, the constraints read again, and setup and
 hold repaired inside an incremental global route. The kit has no antenna
 rules, so the antenna check finds nothing and no repair runs. Detailed

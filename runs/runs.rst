@@ -23,4 +23,7 @@ R09   whole sign-off      +64.8       0       +10.4            0    21969  73,20
 R10   whole sign-off      +64.8       0       +10.4            0    21969  73,205  r10_signoff.rst
 R11   whole sign-off      +64.8       0       +10.4            0    21969  73,205  r10_signoff.rst
 R12   final (pin plan)    +32.8       0       +9.3   0         0    21990  73,205  r12_pin_plan.rst
+R13   bench (bounds)                                                               r13_bounds.rst
+R14a  final (bus plan)    +47.4       0       +8.5   0         0    22113  73,772  r14_layout.rst
+R14   final               +26.0       0       +9.5   0         0    21987  73,772  r14_layout.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================
