@@ -291,6 +291,11 @@ Context load behind descriptors of its        Descriptors already accepted keep 
 stream                                        take the new one.
 Resolution against reissued elements and      Reissued elements keep their place in the stream order and
 new descriptors                               leave before any element of a later descriptor.
+Retried misses of several streams against     Each tracker bank serves its waiting streams round robin: a
+freed miss-table entries                      freed entry goes to the next stream, after the one whose miss
+                                              the miss table last accepted in the bank, that has an element
+                                              waiting there. Within a stream the lowest slot goes first.
+                                              The order between tracker banks is free.
 Invalidate against walks and fills            Walks and fills in flight finish first; the scrub follows.
 Invalidate against done entries               Every done but unreleased entry is looked up again after the
                                               scrub, so it leaves with a translation from after the

@@ -307,7 +307,9 @@ DONE        Translated. Released at the head: FREE. Invalidate requeue: RETRY.
   high and no invalidate is in progress, and it is taken when the expander
   acknowledges it. Several reissues can reach the miss table for one freed
   entry, and only the first is accepted, so the round robin follows
-  accepts, not offers.
+  accepts, not offers. An offer that is not taken when the miss table
+  accepts a miss in the bank is given up and picked again, so that no
+  offer picked before an accept is served after it.
 * ``idle`` is high when no entry is in PEND, MISS, WAIT, REPLAY or FAULT.
 
 4.8 Page-request queue

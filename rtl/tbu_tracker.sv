@@ -444,12 +444,13 @@ module tbu_tracker
     logic [STREAMS-1:0]  stream_pick;
     logic [ROWS-1:0]     rows;
     logic                load;
+    logic                accepted;
     logic [STREAM_W-1:0] served_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         served_q <= '0;
-      end else if (verdict_valid[b] && verdict[b].accept) begin
+      end else if (accepted) begin
         served_q <= verdict[b].stream;
       end
     end
@@ -465,7 +466,10 @@ module tbu_tracker
       end
     end
 
-    assign load = !offer_valid_q[b] && |streams;
+    // An accept moves the round robin on, so an offer picked before it is
+    // given up and picked again
+    assign accepted = verdict_valid[b] && verdict[b].accept;
+    assign load     = !offer_valid_q[b] && |streams && !accepted;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -474,7 +478,7 @@ module tbu_tracker
       end else if (load) begin
         offer_valid_q[b] <= 1'b1;
         offer_word_q[b]  <= {encode16(stream_pick), first_row(rows)};
-      end else if (offer_taken[b]) begin
+      end else if (offer_taken[b] || accepted) begin
         offer_valid_q[b] <= 1'b0;
       end
     end
