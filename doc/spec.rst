@@ -505,8 +505,11 @@ section 9, after the whole sign-off run R09 found no miss in the RTL. A
 later change to ``rtl/`` needs a reason from a sign-off report, a review
 finding or a failing test, and is recorded with that reason in ``runs/``.
 
-One change followed. The bench's retry-order case, widened to three
-waiting elements a stream, showed that the reissue round robin served a
-few streams again and again behind a full miss table. Commit c23df32 made
-the round robin follow the miss table's accepts (section 4.7,
-runs/r13_bounds.rst), and the RTL is frozen again at that commit.
+Two changes followed, both to the reissue offer of the tracker (section
+4.7, runs/r13_bounds.rst). The bench's retry-order case, widened to three
+waiting elements a stream, showed that the round robin served a few
+streams again and again behind a full miss table, and commit c23df32 made
+it follow the miss table's accepts. A surviving mutant then had the case
+run in every tracker bank, where an offer picked before an accept was
+served after it, and commit 1743341 gives such an offer up. The RTL is
+frozen again at commit 1743341.

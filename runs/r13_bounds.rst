@@ -171,3 +171,38 @@ removed and the mutant draw and coverage run again in the whole sign-off.
 
 The conflict run gives 3,256 translations per 1,000 cycles with the new
 round robin, against 3,151 before.
+
+8. A survivor and the second change
+===================================
+
+The bench passed, and the mutant draw of a clean-clone CI trial at
+commit 59d5be9 caught 28 of 30 and 17 of 20 (one more control mutant
+proved equivalent). The survivor of the old offer mask was caught, and
+one new survivor came: ``verdict_valid[b] && verdict[b].accept`` stuck at
+0 in tracker bank 2, so that the bank's round-robin base never moves. The
+retry-order case ran in bank 1 alone, where the base did move.
+
+.. code-block:: text
+
+   survivor 91 (control): rtl/tbu_tracker.sv:452: 'verdict_valid[b] && verdict[b].accept' stuck at 0, in the logic of u_tracker.g_offer[2].served_q
+
+The case now runs once for each tracker bank. Its first version failed in
+bank 1 on the RTL of c23df32. The pad pages of the second round had left
+the IOTLB during the first, so the pad element of stream 0 missed behind
+the full table and took the first freed entry, and the bank then served
+streams 1 1 3 3 5 5. Its held offer had been picked before the accept of
+stream 1 and was taken after it. Commit 1743341 gives a held offer up at
+an accept in its bank, and the same round then served 1 2 3 4 5, one
+behind because of the pad miss.
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 15135: retry order: 1 waiting streams served after 3 frees, 1 of them more than once, expected one stream a free; served 1 1
+   BENCH FAIL: cycle 15195: retry order: 2 waiting streams served after 5 frees, 2 of them more than once, expected one stream a free; served 1 1 3 3
+
+The case now touches the pad pages again before it fills the miss table.
+With that, both RTL versions serve 0 to 11 in order in all four banks, so
+no bench case now separates c23df32 from 1743341. That is a listed
+weakness: the pad miss that showed the difference came about by accident
+and is not part of a case. The interface description now states the order
+of retried misses at a freed entry (section 8.1).
