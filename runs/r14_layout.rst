@@ -79,6 +79,10 @@ holds its plan (doc/bus_plan.rst, section 8), and the hand-off checks pass
 3. Not checked here
 ===================
 
-Sign-off ran on this layout as R15 from a clean checkout
-(runs/r15_signoff.rst). The R14a hold buffer counts and its FF skew were
-not kept, because the next build overwrote its logs.
+A whole sign-off from a clean checkout of commit e8abb57 was started on
+this layout and stopped after about 30 minutes, with 18 checks passed
+and none failed (among them slack, gatesim, equiv, lvs and electrical),
+when the
+second tracker change (runs/r13_bounds.rst, section 8) made a new layout
+necessary (R15). The R14a hold buffer counts and its FF skew were not
+kept, because the next build overwrote its logs.
