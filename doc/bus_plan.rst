@@ -217,13 +217,16 @@ same registers and share the pair.
 
 First it takes out the in-line repeaters that placement put on the bus
 wires, a buffer alone or an inverter together with the inverter that
-drives it, and hands their loads back to the net before them. A repeater
-stays where the worst setup path through it has less than 300 ps at SS on
-the placement's wire estimate, because there the repairs placed it for
-timing. In a trial that took out every in-line repeater (221 cells), the
-first global routes left the block at -66.6 ps before any repair, against
-+32.5 ps with the 300 ps rule (216 cells). The repairs on global routes
-then buffer what each wire needs on its pair.
+drives it, and hands their loads back to the net before them. The repairs
+on global routes then buffer what each wire needs on its pair. A first
+version kept the repeaters on paths with less than 300 ps of setup slack
+at SS, because the repairs had placed them there for timing. On the layout
+of R15 that left 33 in line on the miss bus after routing, against a plan
+of none, and ``make bus-check`` failed. Taking out every one (194 cells
+there) left the block at +16.5 ps after the repairs on global routes, and
+6 on the miss bus after routing. In an earlier trial on the layout of
+commit 3a68aac, taking out all 221 had left the first global routes at
+-66.6 ps before any repair.
 
 Then every bus net whose pins span 20 um or more gets the layer range of
 its bus. The range is set on single nets, which global routing, detailed

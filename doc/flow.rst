@@ -334,7 +334,7 @@ Signals are routed on M2 to M7 and clock nets on M4 to M7, and M8 and M9
 carry the power mesh alone. Before the first global route,
 ``flow/bus_layers.tcl`` applies the layer plan of the bus plan
 (``doc/bus_plan.rst``, section 7): it takes placement's in-line repeaters
-off bus wires whose paths keep 300 ps of slack, and gives every bus net
+off the bus wires, and gives every bus net
 whose pins span 20 um or more the layer pair of its bus as a range of its
 own. Global routing uses 75 % of each layer's tracks. The wires are
 then estimated from the routes, the constraints read again, and setup and

@@ -98,14 +98,12 @@ proc output_net {inst} {
 
 # Placement buffers the bus wires on the average wire estimate, about 75 um
 # apart, before their layers are known. The planned pair needs no repeater
-# under its spacing, so a repeater that is the only load of a long bus wire
-# and drives another one comes out here, an inverter together with the
-# inverter that drives it. The repairs on global routes then buffer what the
-# pair needs. Repeaters on paths with less than spare_slack ps stay, because
-# there the repairs placed them for timing. Taken out as well, they left the
-# first global routes at -66.6 ps.
-set spare_slack 300.0
-estimate_parasitics -placement
+# under its spacing, so every repeater that is the only load of a long bus
+# wire and drives another one comes out here, an inverter together with the
+# inverter that drives it, whatever the slack of its paths. The repairs on
+# global routes then buffer what the pair needs. Keeping those on paths
+# with less than 300 ps of slack left 33 in line on the miss bus after
+# routing, against a plan of none.
 
 set removed 0
 set gone_nets [dict create]
@@ -119,8 +117,6 @@ foreach {bus source_pattern destination layers} $buses {
     if {![dict exists $repeater_masters $master]} continue
     set after [output_net $repeater]
     if {$after eq "NULL" || [llength [$after getBTerms]] || [pin_span $after] < $bus_haul_length} continue
-    set slack [get_property [sta::db_to_sta_pin [lindex $loads 0]] slack_max]
-    if {![string is double -strict $slack] || $slack < $spare_slack} continue
 
     # A buffer hands its loads to its input net, an inverter pair to the
     # input of the first inverter
