@@ -265,24 +265,22 @@ copies of it, one with the first digit of the lookup width changed
 on M4 and M5 (``tests/cases/bus_plan_layers.sed``).
 
 The routed rows below were measured by the check on the final layout of
-run R14 (commit e8abb57, 8 threads), which also carries the RTL change of
-c23df32 and the memory clock buffers of e8abb57. Every row holds the plan.
+run R15 (commit c25fe8f, 8 threads). Every row holds the plan.
 
 ===========  =====  ========  ==========  =========  ===========
 Bus          Width  Stations  On pair     Repeaters  Slack at SS
 ===========  =====  ========  ==========  =========  ===========
-Lookup       156    0         99.0 %      0          +686.5 ps
-Result       124    0         99.3 %      0          +567.3 ps
-Completion   264    0         97.7 %      1          +107.3 ps
-Miss         192    0         95.9 %      10         +36.3 ps
-Fill         276    0         98.9 %      0          +293.3 ps
-Release      292    0         99.8 %      0          +302.1 ps
-Descriptor   254    0         96.8 %      0          +58.8 ps
+Lookup       156    0         99.2 %      0          +633.0 ps
+Result       124    0         99.3 %      0          +557.3 ps
+Completion   264    0         97.7 %      0          +113.3 ps
+Miss         192    0         96.8 %      6          +35.5 ps
+Fill         276    0         99.2 %      0          +295.3 ps
+Release      292    0         99.7 %      0          +284.2 ps
+Descriptor   254    0         95.9 %      0          +58.8 ps
 ===========  =====  ========  ==========  =========  ===========
 
-The miss bus has 10 in-line repeaters on this layout, the most that its
-row allows, against 5 on the earlier flow layout below. They were not
-traced to the repair that placed them. The table below compares three earlier layouts on one placed
+The miss bus has 6 in-line repeaters on this layout, which the repairs on
+global routes put there, within the 10 that its row allows. The table below compares three earlier layouts on one placed
 database of commit 3a68aac, each built with 4 threads: without pairs,
 with the pairs alone, and with the pairs after the placement repeaters
 are taken out, which is the flow.

@@ -506,8 +506,8 @@ simply completes the offered request.
 ===============
 
 Every port is registered inside the block. The figures of this section come
-from ``make views`` and its checks at commit e8abb57, on the final layout of
-run R14 (pin plan of the specification, section 9.1, and the bus plan). They are timed with
+from ``make views`` and its checks at commit c25fe8f, on the final layout of
+run R15 (pin plan of the specification, section 9.1, and the bus plan). They are timed with
 extracted parasitics, 5 % derates and the uncertainties of
 ``constraints/tbu.sdc``, each gate's inputs one by one as OpenSTA times them.
 
@@ -525,12 +525,12 @@ pin.
 =======  ============  =================  =================  ===================================
 Corner   Mean arrival  Reference, early   Reference, late    Driver to the ``clk`` pin
 =======  ============  =================  =================  ===================================
-SS       253.7 ps      233.8 ps           273.7 ps           9.6 ps early, 12.4 ps late
-FF       148.9 ps      138.0 ps           159.8 ps           4.8 ps early, 5.9 ps late
+SS       253.6 ps      230.7 ps           276.6 ps           10.7 ps early, 13.6 ps late
+FF       147.8 ps      134.9 ps           160.8 ps           5.2 ps early, 6.4 ps late
 =======  ============  =================  =================  ===================================
 
-The reference is ``u_tracker.g_stream[9].g_slot[4].index_q[1]`` at SS and
-``g_bank[2].u_tlb_bank.lru[2]`` at FF. Early and late arrivals differ by the
+The reference is ``u_miss.g_entry[3].ctx[3]`` at SS and
+``u_expander.g_stream[5].g_slot[1].descriptor[30]`` at FF. Early and late arrivals differ by the
 derates on the tree.
 
 11.2 Port budgets
@@ -554,27 +554,27 @@ register's setup time and the offset of its clock from the reference.
 ==============  =====  ===  ========  ======  =========  =========  =========  =========
 Ports           Edge   Dir  External  Inside  Used, SS   Slack, SS  Used, FF   Slack, FF
 ==============  =====  ===  ========  ======  =========  =========  =========  =========
-``desc_*``      West   in   530 ps    611 ps  530.2 ps   +80.8 ps   269.3 ps   +341.7 ps
-``desc_*``      West   out  530 ps    611 ps  252.6 ps   +358.4 ps  114.3 ps   +496.7 ps
-``out_*``       East   in   590 ps    551 ps  501.8 ps   +49.2 ps   255.6 ps   +295.4 ps
-``out_*``       East   out  590 ps    551 ps  242.4 ps   +308.6 ps  118.2 ps   +432.8 ps
-``axi_*``       East   in   640 ps    501 ps  449.5 ps   +51.5 ps   230.7 ps   +270.3 ps
-``axi_*``       East   out  640 ps    501 ps  315.6 ps   +185.4 ps  150.4 ps   +350.6 ps
-``ptw_*``       North  in   640 ps    501 ps  437.0 ps   +64.0 ps   227.1 ps   +273.9 ps
-``ptw_*``       North  out  640 ps    501 ps  312.0 ps   +189.0 ps  142.5 ps   +358.5 ps
-``pri_*``       North  in   640 ps    501 ps  464.8 ps   +36.2 ps   231.1 ps   +269.9 ps
-``pri_*``       North  out  640 ps    501 ps  228.2 ps   +272.8 ps  112.2 ps   +388.8 ps
-``rst_n``       South  in   640 ps    501 ps  196.7 ps   +304.3 ps  101.5 ps   +399.5 ps
-``scan_*``      South  in   640 ps    501 ps  268.2 ps   +232.8 ps  127.1 ps   +373.9 ps
-``scan_*``      South  out  640 ps    501 ps  291.4 ps   +209.6 ps  128.7 ps   +372.3 ps
+``desc_*``      West   in   530 ps    611 ps  550.9 ps   +60.1 ps   297.7 ps   +313.3 ps
+``desc_*``      West   out  530 ps    611 ps  335.8 ps   +275.2 ps  154.9 ps   +456.1 ps
+``out_*``       East   in   590 ps    551 ps  487.3 ps   +63.7 ps   247.1 ps   +303.9 ps
+``out_*``       East   out  590 ps    551 ps  261.7 ps   +289.3 ps  132.9 ps   +418.1 ps
+``axi_*``       East   in   640 ps    501 ps  387.0 ps   +114.0 ps  204.6 ps   +296.4 ps
+``axi_*``       East   out  640 ps    501 ps  347.6 ps   +153.4 ps  166.6 ps   +334.4 ps
+``ptw_*``       North  in   640 ps    501 ps  385.6 ps   +115.4 ps  206.7 ps   +294.3 ps
+``ptw_*``       North  out  640 ps    501 ps  304.4 ps   +196.6 ps  145.5 ps   +355.5 ps
+``pri_*``       North  in   640 ps    501 ps  368.7 ps   +132.3 ps  189.4 ps   +311.6 ps
+``pri_*``       North  out  640 ps    501 ps  233.7 ps   +267.3 ps  114.7 ps   +386.3 ps
+``rst_n``       South  in   640 ps    501 ps  217.2 ps   +283.8 ps  110.0 ps   +391.0 ps
+``scan_*``      South  in   640 ps    501 ps  277.0 ps   +224.0 ps  126.2 ps   +374.8 ps
+``scan_*``      South  out  640 ps    501 ps  333.7 ps   +167.3 ps  154.9 ps   +346.1 ps
 ==============  =====  ===  ========  ======  =========  =========  =========  =========
 
 The worst hold slack at the ports, with the external delay at 0, is
-+40.5 ps at SS and +14.6 ps at FF, both on the ``desc_*`` inputs.
++31.2 ps at SS and +9.5 ps at FF, both on the scan inputs.
 The output figures above include the reconvergence credit that the timer
 gives between the launching register and the reference register. A parent
 that times the block from the hand-off constraints (section 11.4) gets no
-such credit and reads the output slacks 6 to 33 ps lower.
+such credit and reads the output slacks 5 to 17 ps lower.
 
 11.3 Timing views
 -----------------
@@ -604,17 +604,17 @@ interface passes at both corners.
 ================  ============================  ============================
 Check             SS view                       FF view
 ================  ============================  ============================
-Input setup       +42.3 ps, ``pri_ready``       +273.4 ps, ``axi_arready``
-Input hold        +37.3 ps, ``axi_rid``         +12.4 ps, ``desc_data``
-Output, latest    +155.9 ps, ``axi_araddr``     +346.5 ps, ``axi_araddr``
-Output, earliest  +68.4 ps, ``scan_out``        +27.0 ps, ``scan_out``
+Input setup       +67.2 ps, ``desc_data``       +297.8 ps, ``ptw_req_ready``
+Input hold        +23.0 ps, ``scan_in``         +8.8 ps, ``scan_in``
+Output, latest    +140.8 ps, ``axi_araddr``     +330.6 ps, ``axi_araddr``
+Output, earliest  +76.6 ps, ``scan_out``        +27.3 ps, ``scan_out``
 ================  ============================  ============================
 
 The 107 pins without an arc are the constant AXI attributes, the unread
 input bits of section 5.1 and section 3, ``axi_rlast``, and ``scan_en``,
 which the functional mode holds at 0. The check first runs the SS view
 against figures in which the external delay of the ``desc_*`` inputs is
-raised to 700 ps, and must fail there. It does, by -83.3 ps on
+raised to 700 ps, and must fail there. It does, by -102.8 ps on
 ``desc_data[122]``.
 
 11.4 Hand-off constraints
@@ -640,8 +640,8 @@ and no output reads more than 1 ps better. The results are given below.
 Corner   Worst setup slack     Worst hold slack      Inputs, worst   Outputs, lower by
          (layout / parent)     (layout / parent)     difference
 =======  ====================  ====================  ==============  ===================
-SS       +26.12 / +26.22 ps    +30.27 / +30.24 ps    0.13 ps         11.0 to 32.7 ps
-FF       +269.88 / +269.86 ps  +9.49 / +9.51 ps      0.12 ps         5.5 to 14.0 ps
+SS       +30.86 / +30.90 ps    +24.39 / +24.44 ps    0.19 ps         10.6 to 16.4 ps
+FF       +294.26 / +294.32 ps  +9.48 / +9.51 ps      0.12 ps         5.4 to 8.1 ps
 =======  ====================  ====================  ==============  ===================
 
 The check first runs on the SS file without the output delays of the walker

@@ -26,4 +26,6 @@ R12   final (pin plan)    +32.8       0       +9.3   0         0    21990  73,20
 R13   bench (bounds)                                                               r13_bounds.rst
 R14a  final (bus plan)    +47.4       0       +8.5   0         0    22113  73,772  r14_layout.rst
 R14   final               +26.0       0       +9.5   0         0    21987  73,772  r14_layout.rst
+R15a  final (bus check)   +34.9       0       +9.7   0         0    22044  73,775  r15_layout.rst
+R15   final               +30.6       0       +10.5  0         0    22044  73,775  r15_layout.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================
