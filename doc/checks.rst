@@ -10,7 +10,7 @@ Lusk-TBU scan and reset checks
 1. Design
 =========
 
-The routed ``tbu`` netlist holds 15,749 SDFH scan flops in 16 chains, each
+The routed ``tbu`` netlist holds 15,765 SDFH scan flops in 16 chains, each
 from ``scan_in[i]`` to ``scan_out[i]``, stitched by location as the
 Lusk-TBU physical flow, section 6, describes. The SDFH has only a QN output,
 so the shifted data inverts at every flop, and a chain of L flops returns
@@ -108,18 +108,18 @@ are equally long.
 3.3 Results
 -----------
 
-The routed netlist passes both steps. The table gives the traced chains,
-whose lengths the shift confirmed.
+The routed netlist of run R15 passes both steps. The table gives the
+traced chains, whose lengths the shift confirmed.
 
 =====================================  ==========  ==========  ============
 Chains                                 Flops       Output      Inverters
 =====================================  ==========  ==========  ============
-0 to 2, 4, 5, 7, 8, 10, 11, 13, 14     984         True        8 to 110
-3, 6, 9, 12, 15                        985         Inverted    8 to 48
+0 to 2, 4, 5, 7, 8, 10, 11, 13, 14     985         Inverted    0 to 108
+3, 6, 9, 12, 15                        986         True        10 to 34
 =====================================  ==========  ==========  ============
 
-All 15,749 scan flops of the netlist are chained, and the DEF places
-15,749. The inverters between flops lie in the buffering of flop outputs
+All 15,765 scan flops of the netlist are chained, and the DEF places
+15,765. The inverters between flops lie in the buffering of flop outputs
 that also feed logic, and each chain holds an even count of them.
 
 3.4 Faulty netlist

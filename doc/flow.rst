@@ -169,7 +169,7 @@ length by position: chain i takes the i-th sixteenth of the flops from the
 west, runs north through the west half of its strip and back south through
 the east half, from ``scan_in[i]`` to ``scan_out[i]``. The SDFH has only a
 QN output, so the shifted data inverts at every flop. The current netlist
-has 15,749 scan flops, 984 or 985 a chain. The constants that synthesis
+has 15,765 scan flops, 985 or 986 a chain. The constants that synthesis
 tied to ``scan_out`` are removed, and ``buffer_ports`` then buffers the scan
 ports with the others.
 
