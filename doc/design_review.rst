@@ -10,7 +10,9 @@ requirements and the plan. Each finding below is a failing case that they
 worked through, with its severity, the fix that the specification now holds,
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``). A second set of cases (S1 to S6) came later from a reading of
-the plan and the requirements; each is entered where it held.
+the plan and the requirements; each is entered where it held. S7 came from
+the bench's retry-order case after the RTL freeze and changed the tracker
+(specification, section 10).
 
 2. Findings
 ===========
@@ -58,4 +60,8 @@ S5     medium    A resolution from before a reset answers a new  Page requests c
                  request at the same page.                       a resolution must match it.
 S6     medium    A reset of the block alone withdraws an         Link isolators outside the block's reset, on    ``test=reset`` (valid-stability
                  offered AXI, walker or page request.            the AXI, walker and page-request ports.         assertion at the isolators)
+S7     medium    Behind a full miss table, reissues race for     The reissue round robin of each tracker bank    ``test=missfull`` (retry order in every
+                 each freed entry and the offer round robin      follows the miss table's accepts, and a held    tracker bank)
+                 moves on at every offer, so a few streams are   offer is given up at an accept.
+                 served again and again.
 =====  ========  ==============================================  ==============================================  ==========================================

@@ -103,3 +103,31 @@ Fill handshake, bank 1, inverted    The later done shows only where fills queue,
 
 The retry-order case noted at the end of section 2 can now fail on its
 order, and it fails on the RTL.
+
+4. After the tracker changes
+============================
+
+Both checks of section 3 pass since the tracker changes of c23df32 and
+1743341 (runs/r13_bounds.rst, sections 7 and 8), so the draw runs on the
+committed bench again. On the RTL of 1743341, with the retry-order case in
+all four tracker banks, it caught 27 of 30 and 18 of 20, with one more
+control mutant proved to change no output (sign-off's bench, mutant and
+coverage checks alone, 6 cores). Coverage is 99.4 % of lines and 99.1 %
+of branches.
+
+The survivors of the draw on c23df32 and their fate are given below.
+
+==================================  =====================================================================
+Mutant                              Result
+==================================  =====================================================================
+Round-robin base of tracker bank 2  Caught, since the retry-order case runs in every bank
+never updated (survivor 91 on
+c23df32)
+Tracker offer pick, bit 2 of the    Survives, as it did before c23df32. It changes bit 10 of one step of
+prefix OR of bank 1                 the lowest-stream pick in bank 1; which set of waiting streams would
+                                    show it, and why no case makes that set, was not traced
+Expander pick count, bit 1          Survives, for the reason of section 3
+Miss verdict tree term              Survives, for the reason of section 3
+Fill handshake, bank 1, stuck at 1  Survives, for the reason of section 3
+Fill handshake, bank 1, inverted    Survives, for the reason of section 3
+==================================  =====================================================================
