@@ -293,7 +293,8 @@ The 28 clock pins of the 19 memories leave the clock net while the tree is
 built, because the tree builder would give them a tree of their own,
 clocked well before the registers. Afterwards each memory gets a leaf
 buffer of its own, fed from the same net as the leaf buffer that serves the
-nearest register on the ungated tree and placed at the memory's clock pin.
+nearest register on the ungated tree and placed half a channel (7 um) from
+the memory's clock pin, toward the channel.
 The memory is then clocked with the registers, and no register's leaf net
 carries its pin and wire. A first version that hung the pins on those leaf
 nets made the registers on them up to 50 ps late and the register skew
@@ -301,7 +302,9 @@ nets made the registers on them up to 50 ps late and the register skew
 it with about 50 fF. A copy of the neighbouring leaf buffer, which was a
 BUFx4f at the metadata macros in run R14, gave 163 ps of slew there and
 clocked those macros 90 ps after the mean register at SS, so that the skew
-over every sink reached 80.2 ps.
+over every sink reached 80.2 ps. At the clock pin itself, beside the
+memory's own supply, the buffer of metadata macro 0 showed the block's
+worst static drop, 3.10 % of VDD in run R16.
 
 The constraints are then read again with ``::clock_tree_built`` set, so
 that port budgets count from the mean clock arrival, after the wires are

@@ -132,6 +132,12 @@ dict for {memory pins} $memories {
   foreach iterm $pins {
     $iterm connect $net
   }
+  # Half a channel from the pin edge, under the core's straps: at the pin
+  # itself the buffer drew its supply beside the memory's own and showed the
+  # block's worst static drop, 3.1 % against the limit of 3 %
+  set box    [$memory getBBox]
+  set offset [expr {round($channel / 2 * [$block getDbUnitsPerMicron])}]
+  set x      [expr {2 * $x > [$box xMin] + [$box xMax] ? $x + $offset : $x - $offset}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clocked beside %s, %.1f um away" [$memory getName] [$twin getName] [expr {double($least) / [$block getDbUnitsPerMicron]}]]
