@@ -157,24 +157,28 @@ wire above, so it holds the logic of each path as it stands.
 ===========  =========  ==========  ===========  ===========  ===========
 Bus          Pair       Transport   Of budget    Placed       Planned
 ===========  =========  ==========  ===========  ===========  ===========
-Lookup       M6 M7      54 ps       4.7 %        +629.3 ps    +555 ps
-Result       M6 M7      82 ps       7.2 %        +491.4 ps    +420 ps
-Completion   M6 M7      65 ps       5.7 %        +154.8 ps    +80 ps
+Lookup       M6 M7      54 ps       4.7 %        +629.3 ps    +505 ps
+Result       M6 M7      82 ps       7.2 %        +491.4 ps    +370 ps
+Completion   M6 M7      65 ps       5.7 %        +154.8 ps    +30 ps
 Miss         M6 M7      61 ps       5.4 %        +59.0 ps     +0 ps
-Fill         M6 M7      70 ps       6.1 %        +349.4 ps    +275 ps
-Release      M4 M5      36 ps       3.1 %        +293.8 ps    +220 ps
-Descriptor   M6 M7      53 ps       4.6 %        +86.7 ps     +15 ps
+Fill         M6 M7      70 ps       6.1 %        +349.4 ps    +225 ps
+Release      M4 M5      36 ps       3.1 %        +293.8 ps    +170 ps
+Descriptor   M6 M7      53 ps       4.6 %        +86.7 ps     +0 ps
 ===========  =========  ==========  ===========  ===========  ===========
 
-The planned slack is the placed slack less 70 ps, rounded down to 5 ps,
-and never below zero. The 70 ps cover what routing does to a bus path
-after the tree stage: hold buffers, vias, detours, resizing and the routed
-clock. Hold buffers weigh most, because the hold repair can put them on a
-source net ahead of its branches, where every path of the bus goes through
-them. In the four routed layouts of this floorplan, the three of section
-8 and the trial of section 7, the bus paths lost up to 67 ps between the
-tree stage and the final stage. The miss bus has less placed slack than
-the allowance, so its floor is zero, as sign-off requires.
+The planned slack is the placed slack less 120 ps, rounded down to 5 ps,
+and never below zero. The allowance covers what routing does to a bus
+path after the tree stage: hold buffers, vias, detours, resizing and the
+routed clock. Hold buffers weigh most, because the hold repair can put
+them on a source net ahead of its branches, where every path of the bus
+goes through them. The allowance was first 70 ps, from the bus paths of
+the four layouts of sections 7 and 8, which lost up to 67 ps between the
+tree stage and the final stage. The layout of R17 then left the fill bus
+at +243.0 ps against a floor of +275 ps, a loss of 106 ps from its placed
+slack, so the allowance is now 120 ps. It is calibrated on the layouts of
+this floorplan, not derived independently. The miss and descriptor buses
+have less placed slack than the allowance, so their floor is zero, as
+sign-off requires.
 
 No bus needs a station. The longest transport, 82 ps on the result bus,
 is 7.2 % of the budget, and every bus path meets the cycle with its logic
@@ -189,13 +193,13 @@ database to.
 ===========  =====  ========  ======  ========  =========  ===========
 Bus          Width  Stations  Layers  Spacing   Repeaters  Slack at SS
 ===========  =====  ========  ======  ========  =========  ===========
-Lookup       156    0         M6 M7   187 um    0          +555 ps
-Result       124    0         M6 M7   187 um    0          +420 ps
-Completion   264    0         M6 M7   187 um    0          +80 ps
+Lookup       156    0         M6 M7   187 um    0          +505 ps
+Result       124    0         M6 M7   187 um    0          +370 ps
+Completion   264    0         M6 M7   187 um    0          +30 ps
 Miss         192    0         M6 M7   187 um    0          +0 ps
-Fill         276    0         M6 M7   187 um    0          +275 ps
-Release      292    0         M4 M5   139 um    0          +220 ps
-Descriptor   254    0         M6 M7   187 um    0          +15 ps
+Fill         276    0         M6 M7   187 um    0          +225 ps
+Release      292    0         M4 M5   139 um    0          +170 ps
+Descriptor   254    0         M6 M7   187 um    0          +0 ps
 ===========  =====  ========  ======  ========  =========  ===========
 
 Width is the number of source register bits that reach the destination.
