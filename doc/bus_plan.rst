@@ -225,10 +225,10 @@ drives it, and hands their loads back to the net before them. The repairs
 on global routes then buffer what each wire needs on its pair. A first
 version kept the repeaters on paths with less than 300 ps of setup slack
 at SS, because the repairs had placed them there for timing. On the layout
-of R15 that left 33 in line on the miss bus after routing, against a plan
-of none, and ``make bus-check`` failed. Taking out every one (194 cells
-there) left the block at +16.5 ps after the repairs on global routes, and
-6 on the miss bus after routing. In an earlier trial on the layout of
+R15a that left 33 in line on the miss bus after routing, against a plan of
+none, and ``make bus-check`` failed. Taking out every one (194 cells on
+R15) left the block at +16.5 ps after the repairs on global routes, and 6
+on the miss bus after routing. In an earlier trial on the layout of
 commit 3a68aac, taking out all 221 had left the first global routes at
 -66.6 ps before any repair.
 
@@ -269,21 +269,21 @@ copies of it, one with the first digit of the lookup width changed
 on M4 and M5 (``tests/cases/bus_plan_layers.sed``).
 
 The routed rows below were measured by the check on the final layout of
-run R15 (commit c25fe8f, 8 threads). Every row holds the plan.
+run R17 (commit c0b41fe, 8 threads). Every row holds the plan.
 
 ===========  =====  ========  ==========  =========  ===========
 Bus          Width  Stations  On pair     Repeaters  Slack at SS
 ===========  =====  ========  ==========  =========  ===========
-Lookup       156    0         99.2 %      0          +633.0 ps
-Result       124    0         99.3 %      0          +557.3 ps
-Completion   264    0         97.7 %      0          +113.3 ps
-Miss         192    0         96.8 %      6          +35.5 ps
-Fill         276    0         99.2 %      0          +295.3 ps
-Release      292    0         99.7 %      0          +284.2 ps
-Descriptor   254    0         95.9 %      0          +58.8 ps
+Lookup       156    0         99.2 %      0          +636.5 ps
+Result       124    0         99.3 %      0          +582.6 ps
+Completion   264    0         97.8 %      0          +123.6 ps
+Miss         192    0         96.7 %      7          +33.2 ps
+Fill         276    0         99.2 %      0          +243.0 ps
+Release      292    0         99.8 %      0          +285.4 ps
+Descriptor   254    0         95.9 %      0          +51.7 ps
 ===========  =====  ========  ==========  =========  ===========
 
-The miss bus has 6 in-line repeaters on this layout, which the repairs on
+The miss bus has 7 in-line repeaters on this layout, which the repairs on
 global routes put there, within the 10 that its row allows. The table below compares three earlier layouts on one placed
 database of commit 3a68aac, each built with 4 threads: without pairs,
 with the pairs alone, and with the pairs after the placement repeaters

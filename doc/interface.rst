@@ -506,8 +506,8 @@ simply completes the offered request.
 ===============
 
 Every port is registered inside the block. The figures of this section come
-from ``make views`` and its checks at commit c25fe8f, on the final layout of
-run R15 (pin plan of the specification, section 9.1, and the bus plan). They are timed with
+from ``make views`` and its checks at commit c0b41fe, on the final layout of
+run R17 (pin plan of the specification, section 9.1, and the bus plan). They are timed with
 extracted parasitics, 5 % derates and the uncertainties of
 ``constraints/tbu.sdc``, each gate's inputs one by one as OpenSTA times them.
 
@@ -525,12 +525,12 @@ pin.
 =======  ============  =================  =================  ===================================
 Corner   Mean arrival  Reference, early   Reference, late    Driver to the ``clk`` pin
 =======  ============  =================  =================  ===================================
-SS       253.6 ps      230.7 ps           276.6 ps           10.7 ps early, 13.6 ps late
-FF       147.8 ps      134.9 ps           160.8 ps           5.2 ps early, 6.4 ps late
+SS       255.1 ps      234.9 ps           275.3 ps           10.6 ps early, 13.6 ps late
+FF       149.1 ps      136.7 ps           161.6 ps           5.2 ps early, 6.4 ps late
 =======  ============  =================  =================  ===================================
 
-The reference is ``u_miss.g_entry[3].ctx[3]`` at SS and
-``u_expander.g_stream[5].g_slot[1].descriptor[30]`` at FF. Early and late arrivals differ by the
+The reference is ``u_tracker.outstanding_vpn_q[208]`` at SS and
+``u_expander.g_stream[6].g_slot[0].descriptor[33]`` at FF. Early and late arrivals differ by the
 derates on the tree.
 
 11.2 Port budgets
@@ -554,27 +554,28 @@ register's setup time and the offset of its clock from the reference.
 ==============  =====  ===  ========  ======  =========  =========  =========  =========
 Ports           Edge   Dir  External  Inside  Used, SS   Slack, SS  Used, FF   Slack, FF
 ==============  =====  ===  ========  ======  =========  =========  =========  =========
-``desc_*``      West   in   530 ps    611 ps  550.9 ps   +60.1 ps   297.7 ps   +313.3 ps
-``desc_*``      West   out  530 ps    611 ps  335.8 ps   +275.2 ps  154.9 ps   +456.1 ps
-``out_*``       East   in   590 ps    551 ps  487.3 ps   +63.7 ps   247.1 ps   +303.9 ps
-``out_*``       East   out  590 ps    551 ps  261.7 ps   +289.3 ps  132.9 ps   +418.1 ps
-``axi_*``       East   in   640 ps    501 ps  387.0 ps   +114.0 ps  204.6 ps   +296.4 ps
-``axi_*``       East   out  640 ps    501 ps  347.6 ps   +153.4 ps  166.6 ps   +334.4 ps
-``ptw_*``       North  in   640 ps    501 ps  385.6 ps   +115.4 ps  206.7 ps   +294.3 ps
-``ptw_*``       North  out  640 ps    501 ps  304.4 ps   +196.6 ps  145.5 ps   +355.5 ps
-``pri_*``       North  in   640 ps    501 ps  368.7 ps   +132.3 ps  189.4 ps   +311.6 ps
-``pri_*``       North  out  640 ps    501 ps  233.7 ps   +267.3 ps  114.7 ps   +386.3 ps
-``rst_n``       South  in   640 ps    501 ps  217.2 ps   +283.8 ps  110.0 ps   +391.0 ps
-``scan_*``      South  in   640 ps    501 ps  277.0 ps   +224.0 ps  126.2 ps   +374.8 ps
-``scan_*``      South  out  640 ps    501 ps  333.7 ps   +167.3 ps  154.9 ps   +346.1 ps
+``desc_*``      West   in   530 ps    611 ps  531.4 ps   +79.6 ps   283.8 ps   +327.2 ps
+``desc_*``      West   out  530 ps    611 ps  362.8 ps   +248.2 ps  169.2 ps   +441.8 ps
+``out_*``       East   in   590 ps    551 ps  470.2 ps   +80.8 ps   242.8 ps   +308.2 ps
+``out_*``       East   out  590 ps    551 ps  257.7 ps   +293.3 ps  128.7 ps   +422.3 ps
+``axi_*``       East   in   640 ps    501 ps  423.0 ps   +78.0 ps   215.2 ps   +285.8 ps
+``axi_*``       East   out  640 ps    501 ps  335.3 ps   +165.7 ps  165.6 ps   +335.4 ps
+``ptw_*``       North  in   640 ps    501 ps  390.8 ps   +110.2 ps  207.1 ps   +293.9 ps
+``ptw_*``       North  out  640 ps    501 ps  271.5 ps   +229.5 ps  137.0 ps   +364.0 ps
+``pri_*``       North  in   640 ps    501 ps  387.7 ps   +113.3 ps  196.8 ps   +304.2 ps
+``pri_*``       North  out  640 ps    501 ps  225.2 ps   +275.8 ps  115.6 ps   +385.4 ps
+``rst_n``       South  in   640 ps    501 ps  203.4 ps   +297.6 ps  105.0 ps   +396.0 ps
+``scan_*``      South  in   640 ps    501 ps  262.7 ps   +238.3 ps  120.1 ps   +380.9 ps
+``scan_*``      South  out  640 ps    501 ps  339.1 ps   +161.9 ps  157.8 ps   +343.2 ps
 ==============  =====  ===  ========  ======  =========  =========  =========  =========
 
 The worst hold slack at the ports, with the external delay at 0, is
-+31.2 ps at SS and +9.5 ps at FF, both on the scan inputs.
++33.4 ps at SS on the scan inputs and +11.7 ps at FF on the ``desc_*``
+inputs.
 The output figures above include the reconvergence credit that the timer
 gives between the launching register and the reference register. A parent
 that times the block from the hand-off constraints (section 11.4) gets no
-such credit and reads the output slacks 5 to 17 ps lower.
+such credit and reads the output slacks 5 to 26 ps lower.
 
 11.3 Timing views
 -----------------
@@ -604,17 +605,17 @@ interface passes at both corners.
 ================  ============================  ============================
 Check             SS view                       FF view
 ================  ============================  ============================
-Input setup       +67.2 ps, ``desc_data``       +297.8 ps, ``ptw_req_ready``
-Input hold        +23.0 ps, ``scan_in``         +8.8 ps, ``scan_in``
-Output, latest    +140.8 ps, ``axi_araddr``     +330.6 ps, ``axi_araddr``
-Output, earliest  +76.6 ps, ``scan_out``        +27.3 ps, ``scan_out``
+Input setup       +87.1 ps, ``out_ready``       +290.3 ps, ``axi_arready``
+Input hold        +25.3 ps, ``scan_in``         +9.6 ps, ``scan_in``
+Output, latest    +144.0 ps, ``axi_araddr``     +331.6 ps, ``axi_araddr``
+Output, earliest  +77.9 ps, ``scan_out``        +25.4 ps, ``scan_out``
 ================  ============================  ============================
 
 The 107 pins without an arc are the constant AXI attributes, the unread
 input bits of section 5.1 and section 3, ``axi_rlast``, and ``scan_en``,
 which the functional mode holds at 0. The check first runs the SS view
 against figures in which the external delay of the ``desc_*`` inputs is
-raised to 700 ps, and must fail there. It does, by -102.8 ps on
+raised to 700 ps, and must fail there. It does, by -63.5 ps on
 ``desc_data[122]``.
 
 11.4 Hand-off constraints
@@ -640,8 +641,8 @@ and no output reads more than 1 ps better. The results are given below.
 Corner   Worst setup slack     Worst hold slack      Inputs, worst   Outputs, lower by
          (layout / parent)     (layout / parent)     difference
 =======  ====================  ====================  ==============  ===================
-SS       +30.86 / +30.90 ps    +24.39 / +24.44 ps    0.19 ps         10.6 to 16.4 ps
-FF       +294.26 / +294.32 ps  +9.48 / +9.51 ps      0.12 ps         5.4 to 8.1 ps
+SS       +23.41 / +23.44 ps    +24.93 / +24.92 ps    0.17 ps         10.6 to 25.5 ps
+FF       +285.83 / +285.80 ps  +10.13 / +10.15 ps    0.08 ps         5.4 to 8.4 ps
 =======  ====================  ====================  ==============  ===================
 
 The check first runs on the SS file without the output delays of the walker

@@ -28,4 +28,6 @@ R14a  final (bus plan)    +47.4       0       +8.5   0         0    22113  73,77
 R14   final               +26.0       0       +9.5   0         0    21987  73,772  r14_layout.rst
 R15a  final (bus check)   +34.9       0       +9.7   0         0    22044  73,775  r15_layout.rst
 R15   final               +30.6       0       +10.5  0         0    22044  73,775  r15_layout.rst
+R16   whole sign-off      +39.3       0       +9.6             0    22044  73,756  r16_signoff.rst
+R17   final               +23.4       0       +10.1  0         0    22075  73,756  r17_signoff.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================
