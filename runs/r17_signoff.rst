@@ -48,3 +48,13 @@ plan. Every other check passed on the first run: the floorplan and pin
 plan, scan shift and reset, clock insertion and skew, SLVT share, the
 hand-off constraints in a bare timing session and the timing views
 against the port budgets.
+
+Sign-off's drop check alone (``--only ir``, 8 cores, 1,216 s) then read
+2.74 % on VDD, still worst at the buffer of metadata macro 0, now at
+(16.956, 152.01), and 2.12 % on VSS, against 3.10 % and 2.14 % in R16.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1216 s
+           drop/VDD: 2.7387 % (at most 3), 19.2 mV at clkbuf_memory_u_expander_g_meta_0__u_meta_u_macro (16.956, 152.01)
+           drop/VSS: 2.1243 % (at most 3), 14.9 mV at u_pri.u_queue.u_macro (242.606, 145.143)
