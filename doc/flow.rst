@@ -390,57 +390,56 @@ timing would be needed: sign-off times the whole block at once.
 ===========
 
 The figures below come from one run of ``make final`` from synthesis, on
-8 threads. Slack includes the 35 ps setup and 8 ps hold uncertainty and
-the derates. The placed figures have an ideal clock, those of the tree and
-routing stages estimated wires, and the final ones extracted parasitics.
+8 threads, at commit c0b41fe (run R17). Slack includes the 35 ps setup and
+8 ps hold uncertainty and the derates. The placed figures have an ideal
+clock, those of the tree and routing stages estimated wires, and the final
+ones extracted parasitics.
 
 ==========================  ==========  ==========  ==========  ==========
 Figure                      Placed      Tree        Routed      Final
 ==========================  ==========  ==========  ==========  ==========
-Worst setup slack, SS       +27.6 ps    +44.8 ps    +39.5 ps    +58.5 ps
-Worst setup slack, FF                   +230.4 ps   +246.7 ps   +255.5 ps
+Worst setup slack, SS       +20.1 ps    +46.4 ps    +13.5 ps    +23.4 ps
+Worst setup slack, FF                   +226.6 ps   +233.1 ps   +244.8 ps
 Total negative slack        0           0           0           0
-Worst hold slack, SS                    +23.0 ps    +32.3 ps    +32.9 ps
-Worst hold slack, FF                    +12.0 ps    +12.0 ps    +11.1 ps
-Hold buffers added                      3,329       1,887
-Design area                 21,214 um2  21,792 um2  21,969 um2  21,969 um2
+Worst hold slack, SS                    +20.1 ps    +26.4 ps    +24.9 ps
+Worst hold slack, FF                    +11.9 ps    +12.0 ps    +10.1 ps
+Hold buffers added                      4,111       2,178
+Design area                 21,255 um2  21,871 um2  22,075 um2  22,075 um2
 Utilization                 57 %        58 %        59 %        59 %
 Global route overflow                               0
 Router violations                                   0
-Run time                    51 s        62 s        63 s        20 s
+Run time                                54 s        63 s        16 s
 ==========================  ==========  ==========  ==========  ==========
 
-Global routing ends without overflow, also against the 75 % capacity.
-The router's wire length is 716,714 um in 989,568 vias. Synthesis takes
-23 s, floorplan, scan swap, taps and grid about 8 s together, detailed
-routing 24 s of the routing stage, the stream about 30 s, the picture 15 s
-and each drop estimate 10 to 11 minutes. Of the 5,216 hold buffers, 3,253
-pad scan paths, where a flop's output feeds the scan input of its
-neighbour directly.
+Global routing ends without overflow. Against the 75 % capacity, four
+gcell edges are over by one track each before the repairs and two after,
+each with free tracks left. The router's wire length is 751,652 um in
+1,048,171 vias. Setup slack reads lower on the global-route estimates of
+the routing stage than with the extracted parasitics of the final stage.
 
-The whole sign-off passes on the final layout (run R10, 65 minutes on 8
-cores, after R09 had failed only the structure check). The table gives its
-figures, which R07, a subset run of the slack, clocks, electrical and
-routing checks, had given first.
+The whole sign-off passes on the final layout: run R17, ``make signoff``
+from a clean checkout of commit df3cc1b with 12 parallel checks, in
+56 minutes (runs/r17_signoff.rst). The table gives its figures.
 
 ==================================  ============
 Figure (sign-off)                   Value
 ==================================  ============
-Worst setup slack, SS               +64.8 ps
-Worst hold slack, FF                +10.4 ps
-Mean clock arrival, SS              261 ps
-Mean clock arrival, FF              152 ps
-Register skew, worst corner         21.8 ps
-Port registers from the mean        9.8 ps
-Clock slew, TT                      31 ps
+Worst setup slack, SS               +29.6 ps
+Worst hold slack, FF                +10.0 ps
+Mean clock arrival, SS              256 ps
+Mean clock arrival, FF              150 ps
+Register skew, worst corner         24.6 ps
+Port registers from the mean        11.4 ps
+Clock slew, TT                      34 ps
 Router violations                   0
-Static drop, VDD / VSS              2.53 % / 2.14 %
+Static drop, VDD / VSS              2.74 % / 2.12 %
 Power, TT, workload                 157.6 mW
 ==================================  ============
 
-A clean checkout rebuilds the same layout: ``make views`` from an empty
-build folder, on 8 threads, took 3 min 50 s and gave a final DEF, netlists
-and views equal byte for byte to those of R10.
+A clean checkout rebuilds the same layout: R17's ``make signoff`` started
+from an empty build folder, and its synthesized netlist, final DEF, SS
+timing view and SS hand-off constraints were equal byte for byte to those
+of a build of the same flow in a working checkout, on 8 threads.
 
 13. Checks
 ==========

@@ -10,85 +10,110 @@ SRAM macros.
 
 ![Routed layout of tbu](doc/layout.png)
 
-The block is signed off: the whole sign-off run R11 on the final layout
-at commit 1c03907 gave SIGNOFF PASS, and the project's own checks pass.
-Nothing is pending.
+The block is signed off at commit df3cc1b: the whole sign-off run R17
+from a clean checkout (`make signoff`) gave SIGNOFF PASS with nothing
+pending, and the project's own checks that `make signoff` runs after it
+pass (runs/r17_signoff.rst). This commit is the candidate for release
+1.0. The release run (`make release`, the whole sign-off with
+`--release`, against runs/signoff.csv) has not been made yet.
 
 ## Targets and results
 
-The figures below come from the whole sign-off runs R09, R10 and R11 on
-the same final layout (runs/r09_signoff.rst, runs/r10_signoff.rst), which
-gave equal figures, unless another run is named. Timing is at SS
-(0.63 V, 100 C) for setup and at SS, TT and FF for hold, with extracted
-parasitics, 5% derates and 35/8 ps uncertainty; macro paths rest on
-typical-only views and are estimates.
+Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
+with extracted parasitics, 5% derates and 35/8 ps uncertainty. Paths
+through the memories rest on their typical-only views and are estimates.
+Every figure is from run R17 unless another source is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) | setup +64.8 ps at SS (func), +6.42 ns in shift | R11 |
-| Hold, every corner and mode | >= 0 | +10.4 ps at FF, +32.5 ps at SS | R11 |
-| Insertion delay | <= 350 ps | 302.5 ps SS, 172.1 ps FF (latest sink, memories included) | `make clock-check` |
-| Skew | <= 80 ps | 55.2 ps SS, 30.2 ps FF over every sink; 21.8 ps over registers, port registers within 9.8 ps of the mean | `make clock-check`, R11 |
-| Sustained hit-only workload | >= 3,000 per 1,000 cycles | 3,977 on RTL, synthesized and final netlists | R11 (bench, gate simulation) |
-| IOTLB hit latency | <= 10 cycles | 9 on RTL and on the final netlist | R11 (bench, gate simulation) |
-| Static drop per rail | <= 3% | 2.53% VDD, 2.14% VSS (workload activity, pad feed points) | R11 |
-| Power | none stated | 157.6 mW at TT on the workload, 142.6 mW of it the memory estimates | R11 |
-| SLVT share | <= 32% of cells | 4.1% | `make vt-check` |
-| Starting utilization | 52% | 51.9% at the floorplan, 58.7% in the final layout | `make vt-check`, R11 |
-| Outline | fixed at RTL freeze | 246.726 x 155.250 um (38,304 um2) | `make floorplan` |
-| Signal layers | M1 to M7 | M2 to M7 used; no opens, shorts or router violations | R11 |
-| DRC, LVS | clean | pass; DRC on 80 of 400 windows a draw, three draws passed, with the rule classes that stock blocks break not judged; LVS by tracing metal to pins, the kit has no device deck | R11 |
-| Cells | estimate 50,000, ceiling 100,000 | 73,205 standard cells and 19 memories (LANES = 4) | `make synth`, R11 |
-| Scan | 16 chains, full scan | 16 chains of 984 or 985 flops, shift passes on the final netlist | `make scan-check` |
-| Equivalence | proved | RTL to synthesized and final netlists | R11, `make equivalence` |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | R11 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R11 |
-| Bus plan | agrees with the layout | 7 buses, no station, all pass | `make bus-check` |
+| Clock | 850 MHz (1.176 ns) | setup +29.6 ps at SS (func), +6.43 ns in shift | R17 |
+| Hold, every corner and mode | >= 0 | +10.0 ps at FF, +19.0 ps at TT, +25.4 ps at SS | R17 |
+| Insertion delay | <= 350 ps | 279.9 ps SS, 165.2 ps FF (latest sink, memories included) | `make clock-check`, R17 |
+| Skew | <= 80 ps | 35.3 ps SS, 29.4 ps FF over every sink; 24.6 ps over registers, port registers within 11.4 ps of the mean | `make clock-check`, R17 |
+| Sustained hit-only workload | >= 3,000 per 1,000 cycles | 3,977 on RTL, synthesized and final netlists | R17 (bench, gate simulation) |
+| IOTLB hit latency | <= 10 cycles | 9 on RTL and on the final netlist | R17 (bench, gate simulation) |
+| Bounds without contention | interface, section 9.2 | miss 20 cycles beyond the link (bound 22), reissue 12 (bound 12), lone stream one a cycle | R17 (bench) |
+| Bank-conflict run | characterisation, no target | 3,256 per 1,000 cycles | R17 (bench) |
+| Static drop per rail | <= 3% | 2.74% VDD, 2.12% VSS (workload activity, pad feed points) | R17 |
+| Power | none stated | 157.6 mW at TT on the workload (see below) | R17 |
+| SLVT share | <= 32% of cells | 3.3% | `make vt-check`, R17 |
+| Starting utilization | 52% | 52.0% at the floorplan | `make vt-check`, R17 |
+| Outline | at most 38,305 um2 (goal) | 246.726 x 155.250 um (38,304 um2) | R17 |
+| Signal layers | M1 to M7 | M2 to M7 used; no opens, shorts or router violations | R17 |
+| DRC, LVS | clean | pass; DRC on 80 of 400 windows, with the rule classes that stock blocks break not judged; LVS by tracing metal to pins, the kit has no device deck | R17 |
+| Cells | estimate 50,000, ceiling 100,000 | 73,756 standard cells and 19 memories (LANES = 4) | R17 |
+| Scan | 16 chains, full scan | 16 chains, shift passes on the final netlist | `make scan-check`, R17 |
+| Equivalence | proved | RTL to synthesized and final netlists | R17 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | R17 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R17 |
+| Bus plan | agrees with the layout | 7 buses, no station, 95.9 to 99.8% of long-haul wire on the planned pair, every slack above its floor | `make bus-check`, R17 |
+| Pin plan | designed order | every interface one group in bit order (specification, section 9.1) | `make check-floorplan`, R17 |
+
+Power is the total of sign-off's power analysis at TT on the workload.
+Of its 157.6 mW, 142.6 mW belong to the memories: the power that
+their Liberty views give on the workload's activity plus the configured
+estimates of 5, 3 and 2 mW an instance (76 mW for the 19 memories),
+which sign-off adds to each memory. The standard cells draw the rest.
+The drop analysis uses the total, estimates included. The activity comes
+from a simulation without cell delays, so glitch power is left out.
 
 ## Status
 
-The RTL is frozen at commit 76b54ed with the outline above (specification,
-section 10). The first whole sign-off run, R09, failed only `structure`,
-because the constant AXI attributes and the unused input bits were not
-listed; they now are, with their reasons. R10 then gave SIGNOFF PASS, and
-R11 gave it again after three bench cases were added. A clean checkout
-rebuilds the same layout byte for byte. The project's own checks (scan
-shift on the final netlist, four-state reset, insertion and skew at every
-corner, SLVT share and utilization, bus plan) pass, each after failing on
-its bad case (doc/checks.rst). Five mutants survive; runs/r08_mutants.rst
-gives why no port-level test sees them.
+Closed for release 1.0: the pin plan (specification, section 9.1), the bus
+plan applied in the flow and held by `make bus-check` (doc/bus_plan.rst),
+the hand-off views with self-contained constraints, the timing views held
+to the port budgets, the pin files for each neighbour, and the bounds of
+interface section 9.2 with their bench cases. The RTL is frozen at commit
+1743341, after two changes to the tracker that the bench's retry-order
+case called for (specification, section 10).
 
-`make test` (CI) runs lock, design, the twelve bench runs, the mutant draw
-and coverage, the LANES check, the flow through placement with its checks,
-equivalence of the placed netlist, sign-off's early run and the floorplan
-check.
+Open, and stated wherever the figures are given:
+
+* DRC judges 80 of the die's 400 windows a draw; the rule classes that
+  stock blocks break are not judged.
+* The kit has no device-level LVS deck, so LVS traces metal and vias to
+  the cells' pins, and the memories are black boxes taken as their pins.
+* The memories have typical-only timing views and estimated power, so
+  their paths and the power and drop figures are estimates.
+* Glitch power is left out, because the activity comes from a simulation
+  without cell delays.
+* 5 mutants survive the draw; runs/r08_mutants.rst gives each with its reason.
+* The bus plan's slack floors rest on a routing allowance calibrated on
+  the layouts of this floorplan (doc/bus_plan.rst, section 5).
+* No bench case separates the two tracker changes; the round that showed
+  the difference came about by accident (runs/r13_bounds.rst, section 8).
+* The release run has not been made.
 
 ## Use
 
 The project needs the installed tools of the chip machine: the sign-off
 command `signoff`, the synthesis, layout, simulation and equivalence tools
-named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator
-and the ASAP7 kit under `$PDK_ROOT` with the flow scripts under
+named in [tools/README.rst](tools/README.rst), OpenROAD, OpenSTA, Yosys,
+Verilator and the ASAP7 kit under `$PDK_ROOT` with the flow scripts under
 `$FLOW_HOME`. `build/` holds every result and may be a link to a cache
-folder.
+folder. Every view is rebuilt from the committed files by `make views`.
 
 | Command | What it does |
 |---|---|
 | `make test` | The CI test: lock, design, the twelve bench runs, the mutant draw and coverage; the LANES check; synthesis through placement with its checks; equivalence of the placed netlist; sign-off's early run; the floorplan check |
 | `make final` | Clock tree, routing and the merged GDS |
-| `make views` | Hand-off views in build/views/tbu: GDS, LEF, Liberty for SS and FF, netlist, SPEF, SDC and pin order (also doc/pin_order.csv) |
+| `make views` | Hand-off views in build/views/tbu: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, self-contained SDC at SS and FF, and the pin files of each edge |
+| `make pin-files` | Copies the built pin files to doc/, where sign-off holds them equal to the built ones |
+| `make handoff-check liberty-check port-budgets` | The hand-off constraints in a bare timing session, the timing views against the port budgets, and the time left inside the block per interface |
 | `make signoff` | Every level from a clean checkout to GDS and the views, then the whole sign-off (figures to runs/signoff.csv) and the project's own checks |
+| `make release` | The whole sign-off with the release bars, against runs/signoff.csv |
 | `make model` | The protocol model checks (needs the `rumur` package; not in CI) |
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | Specification: pipeline, units, tracker states, size, floorplan, clocks |
-| [doc/interface.rst](doc/interface.rst) | Ports, packets, rules where requests meet, latency, workload, reset |
+| [doc/spec.rst](doc/spec.rst) | Specification: pipeline, units, tracker states, size, floorplan and pin plan, clocks |
+| [doc/interface.rst](doc/interface.rst) | Ports, packets, rules where requests meet, latency and bounds, workload, reset, integration |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and covering tests |
-| [doc/flow.rst](doc/flow.rst) | Physical flow: outline, macros, pins, grid, scan, clock tree, routing |
-| [doc/bus_plan.rst](doc/bus_plan.rst) | The long buses as routed |
+| [doc/flow.rst](doc/flow.rst) | Physical flow: outline, macros, pins, grid, scan, clock tree, routing, views |
+| [doc/bus_plan.rst](doc/bus_plan.rst) | The long buses, planned from the floorplan and as routed |
 | [doc/checks.rst](doc/checks.rst) | The project's own checks |
+| doc/tbu_pins_west.csv, doc/tbu_pins_east.csv, doc/tbu_pins_north.csv, doc/tbu_pins_south.csv | Pin order of each edge, generated by `make views` |
 | [runs/](runs/) | Run table and records |
 | [model/README.rst](model/README.rst) | Protocol models |
