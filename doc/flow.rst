@@ -441,6 +441,10 @@ from an empty build folder, and its synthesized netlist, final DEF, SS
 timing view and SS hand-off constraints were equal byte for byte to those
 of a build of the same flow in a working checkout, on 8 threads.
 
+Release 1.0 is commit 701dafc, whose flow and layout are those of
+df3cc1b. Its release run R18 (``make release``, the whole sign-off with
+the release bars, runs/r18_release.rst) passed with the same figures.
+
 13. Checks
 ==========
 

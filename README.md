@@ -10,19 +10,22 @@ SRAM macros.
 
 ![Routed layout of tbu](doc/layout.png)
 
-The block is signed off at commit df3cc1b: the whole sign-off run R17
-from a clean checkout (`make signoff`) gave SIGNOFF PASS with nothing
-pending, and the project's own checks that `make signoff` runs after it
-pass (runs/r17_signoff.rst). This commit is the candidate for release
-1.0. The release run (`make release`, the whole sign-off with
-`--release`, against runs/signoff.csv) has not been made yet.
+This is release 1.0 of the block, made at commit 701dafc. Its design,
+flow and views are those of commit df3cc1b, and the commits in between
+change only documents and records. The whole sign-off with the release
+bars (`make release`, run R18, runs/r18_release.rst) gave SIGNOFF PASS with
+nothing open and every figure equal to runs/signoff.csv. `make signoff`
+from a clean checkout of df3cc1b gave SIGNOFF PASS too, and the project's
+own checks that it runs after the sign-off passed (run R17,
+runs/r17_signoff.rst).
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
 with extracted parasitics, 5% derates and 35/8 ps uncertainty. Paths
 through the memories rest on their typical-only views and are estimates.
-Every figure is from run R17 unless another source is named.
+Every figure is from run R17 unless another source is named, and the
+release run R18 gave the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,7 +62,7 @@ from a simulation without cell delays, so glitch power is left out.
 
 ## Status
 
-Closed for release 1.0: the pin plan (specification, section 9.1), the bus
+Closed in release 1.0: the pin plan (specification, section 9.1), the bus
 plan applied in the flow and held by `make bus-check` (doc/bus_plan.rst),
 the hand-off views with self-contained constraints, the timing views held
 to the port budgets, the pin files for each neighbour, and the bounds of
@@ -82,7 +85,6 @@ Open, and stated wherever the figures are given:
   the layouts of this floorplan (doc/bus_plan.rst, section 5).
 * No bench case separates the two tracker changes; the round that showed
   the difference came about by accident (runs/r13_bounds.rst, section 8).
-* The release run has not been made.
 
 ## Use
 
