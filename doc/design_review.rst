@@ -60,8 +60,8 @@ S5     medium    A resolution from before a reset answers a new  Page requests c
                  request at the same page.                       a resolution must match it.
 S6     medium    A reset of the block alone withdraws an         Link isolators outside the block's reset, on    ``test=reset`` (valid-stability
                  offered AXI, walker or page request.            the AXI, walker and page-request ports.         assertion at the isolators)
-S7     medium    Behind a full miss table, reissues race for     The reissue round robin of each tracker bank    ``test=missfull`` (retry order in every
-                 each freed entry and the offer round robin      follows the miss table's accepts, and a held    tracker bank)
+S7     medium    Behind a full miss table, reissues race for     The reissue round robin of each tracker bank    ``test=missfull`` (retry order and retry
+                 each freed entry and the offer round robin      follows the miss table's accepts, and a held    rotation in every tracker bank)
                  moves on at every offer, so a few streams are   offer is given up at an accept.
                  served again and again.
 =====  ========  ==============================================  ==============================================  ==========================================

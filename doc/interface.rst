@@ -294,8 +294,12 @@ new descriptors                               leave before any element of a late
 Retried misses of several streams against     Each tracker bank serves its waiting streams round robin: a
 freed miss-table entries                      freed entry goes to the next stream, after the one whose miss
                                               the miss table last accepted in the bank, that has an element
-                                              waiting there. Within a stream the lowest slot goes first.
-                                              The order between tracker banks is free.
+                                              waiting there. The bank picks that stream when it holds no
+                                              reissue offer and again at every accept in the bank, where a
+                                              merge counts as an accept. An element whose reissue is on its
+                                              way to the miss table is not waiting until it is rejected.
+                                              Within a stream the lowest slot goes first. The order between
+                                              tracker banks is free.
 Invalidate against walks and fills            Walks and fills in flight finish first; the scrub follows.
 Invalidate against done entries               Every done but unreleased entry is looked up again after the
                                               scrub, so it leaves with a translation from after the

@@ -206,3 +206,23 @@ no bench case now separates c23df32 from 1743341. That is a listed
 weakness: the pad miss that showed the difference came about by accident
 and is not part of a case. The interface description now states the order
 of retried misses at a freed entry (section 8.1).
+
+The retry-rotation case of ``test=missfull`` now makes that situation on
+purpose, in every tracker bank (runs/r08_mutants.rst, section 5). Streams 0
+and 10 wait in the bank behind a full miss table, and before the first free
+an element of stream 5 merges into a filler's entry, which the miss table
+accepts. The freed entry must then go to stream 10. The tracker of c23df32
+keeps the offer of stream 0 that it held before the merge and fails in all
+four banks, while 1743341 serves 10 and then, after a merge of stream 11,
+0. ``make bench-cases`` runs the case on the tracker of c23df32 and
+requires the failure. The first line below comes from the tracker of
+c23df32 and the second from 1743341.
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 25687: retry rotation: free 1 in tracker bank 0 served 1 elements, last of stream 0, expected one of stream 10 after the merge of stream 5; served 0
+   tbu_tb: directed retry rotation: streams 0 and 10 waiting in tracker bank 0, served after merges of streams 5 and 11 in the order 10 0
+
+Section 8.1 of the interface description now also says when a bank picks
+its offer. As first written, the rule did not hold while reissues were
+still on their way to the miss table (runs/r08_mutants.rst, section 5).
