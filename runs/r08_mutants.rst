@@ -131,3 +131,207 @@ Miss verdict tree term              Survives, for the reason of section 3
 Fill handshake, bank 1, stuck at 1  Survives, for the reason of section 3
 Fill handshake, bank 1, inverted    Survives, for the reason of section 3
 ==================================  =====================================================================
+
+5. Survivors of 1743341 traced
+==============================
+
+Each survivor of section 4 was traced to the expression that it changes in
+the netlist of the draw, and each mutation was then applied by hand to a
+scratch copy of the RTL, which ran all twelve bench runs. Two of them break
+a stated rule in a situation that no case built, and now have cases. Three
+change only when something happens, in ways that no stated rule or bound
+constrains, and still survive.
+
+5.1 Tracker offer pick (mutant 6)
+---------------------------------
+
+The mutant holds bit 10 of ``below << 8`` at 0 in the last step of the
+prefix OR of ``lowest16`` (``rtl/tbu_tracker.sv``, line 85). It sits in the
+pick that tracker bank 1 makes when no waiting stream lies above the last
+accepted one, so that the round robin wraps. Stream 10 is then no longer
+masked by streams 0 and 1. With stream 0 or 1 and stream 10 waiting, and
+none of streams 2 to 9, the pick has two bits set. ``encode16`` ORs their
+numbers (0 and 10 give 10, 1 and 10 give 11), and the row is the first of
+either stream, so stream 10 is served out of turn, or an entry of stream 11
+or one not in RETRY is reissued. That breaks the order of interface section
+8.1. The retry-order case never builds the set, because at every wrapped
+pick some of streams 2 to 9 are still waiting.
+
+The retry-rotation case of ``test=missfull`` waits with streams 0 and 10 in
+each tracker bank and has stream 11 merge into a filler's entry before a
+free, so that the pick wraps over exactly these two streams. On the mutant
+it fails in bank 1. The line below is from a run with the RTL's assertions
+off, as the draw simulates; with them on, the tracker's assertion on a
+verdict for an entry not in MISS fires first.
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 27565: retry rotation: free 2 in tracker bank 1 served 0 elements, last of stream -1, expected one of stream 0 after the merge of stream 11; served 10 -1
+
+5.2 Miss verdict tree term (mutant 12)
+--------------------------------------
+
+The mutant sits in the count of the entries that a missing stream holds,
+for lane 2 alone (``held[2]``, ``rtl/tbu_miss_verdict.sv``, line 114).
+Where the tree joins entries 8 to 11 with entries 12 to 15, the term for
+two in the first half and one in the second becomes one in the second
+alone. A stream that holds an entry in 12 to 15 then counts at least three,
+and at least four if it also holds one in 0 to 7. Its miss on lane 2 is
+then rejected while it holds fewer than four entries and an entry is free,
+and every retry is rejected again while those entries stay held. That
+breaks the stream limit of the specification, section 4.6, under which a
+miss takes a free entry while its stream holds fewer than four. The tables
+of sections 1 and 3 took the mutant for a change of the chosen entry,
+which it is not. The stream-limit and stream-pairs cases send a stream's misses to four
+IOTLB banks in one pick, so that they reach the verdict together while the
+stream still holds nothing.
+
+The scattered-entries case of ``test=replay`` frees entries at both ends of
+the table (``0xE001`` and ``0x8007``) and has one stream miss on a page for
+each, all in one IOTLB bank, so that its misses reach the verdict one at a
+time. Each pattern runs with the first miss on each lane. The mutant leaves
+the stream one entry short in three of the eight rounds.
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 11004: scattered entries: stream 12 with entries 0xe001 free and its first miss on lane 0 took 3 entries, expected 4
+   BENCH FAIL: cycle 11910: scattered entries: stream 14 with entries 0xe001 free and its first miss on lane 2 took 3 entries, expected 4
+   BENCH FAIL: cycle 12363: scattered entries: stream 15 with entries 0xe001 free and its first miss on lane 3 took 3 entries, expected 4
+
+5.3 Expander pick count (mutant 4)
+----------------------------------
+
+When stream 2 is picked, the mutant inverts bit 1 of the count that limits
+the expansion (``rtl/tbu_expander.sv``, line 281), so the pick sees the
+count ORed with 2. The count register itself stays right. Only a pick at 12
+or 13 entries in use changes, which reads 14 or 15 and makes up to two or
+one translation instead of four or three. The order of the translations,
+their lanes and their results stay the same, and only the cycle in which
+some are made moves.
+
+Without contention a lone stream never reaches 12 entries: an entry is held
+nine cycles from its pick until the count falls, and the stream is picked
+every other cycle, so it holds at most 11 (section 3). The first
+translation of a descriptor is the first of its pick and is never cut, so
+the hit and miss latencies keep their bounds. With contention, such as a
+stalled head or ``out_ready`` low, the stream can reach 12 or 13, where no
+bound is stated, and even then the 12 entries left in flight cover the nine
+cycles for which an entry is held, so the release rate stays at one a
+cycle. The specification (section 4.3) bounds a pick from above and stops
+it at the first translation that cannot go, which shows only inside the
+expander. The mutant breaks no rule or bound that the ports can show, and
+it survives.
+
+5.4 Fill handshake of bank 1, stuck at 1 (mutant 93)
+----------------------------------------------------
+
+The mutant sits in ``entry_filled`` of miss-table entry 14 alone
+(``rtl/tbu_miss.sv``, line 646), where bank 1's ``fill_valid`` is taken as
+1. Entry 14 then counts as filled whenever IOTLB bank 1 is ready and its
+last fill came from entry 14. That matters only while entry 14 waits in
+FILLING for another bank that is still busy with the fill before it. The
+fill pick grants an entry only when its bank's fill register is empty, so
+the wait is at most three cycles (the bank's wait, read and compare
+cycles), and ``done`` comes at most three cycles before the bank takes the
+fill. The page's first element leaves four edges after ``done`` (interface
+section 9.3), and an element accepted after that reads the set at least
+four edges later still, well after the fill is written. Only a lookup
+already in flight can meet the missing fill, and the order of a lookup and
+a fill in one set is free (section 8.1). An invalidate waits until every
+entry is free, which comes after the bank has taken the fill, so its scrub
+still follows the fill. No port event breaks a stated rule, so the mutant
+survives. The fill-reaction case cannot see it, for the same reason.
+
+5.5 Fill handshake, inverted (mutant 101)
+-----------------------------------------
+
+The netlist of the draw shows this mutant in bank 0, not in bank 1 as the
+tables above name it, and in ``entry_filled`` of entry 9 alone, where the
+term reads ``!(fill_valid[0] && fill_ready[0]) && fill_entry[0] == 9``.
+When entry 9 fills bank 0 and the bank takes the fill at once, the term is
+false at the take and true one cycle later, so ``done`` comes one edge
+late. A miss through entry 9 would then take one cycle more than the RTL's
+20 beyond ``R - Q``, within the bound of 22, and a reissue that misses
+would take 24, at its bound of 24. When entry 9 waits for a busy bank, with
+bank 0's last fill or its own waiting fill from entry 9, ``done`` comes up
+to three cycles early, which no port event can see, as for mutant 93.
+Neither breaks a stated rule or bound, so the mutant survives.
+
+5.6 Order at a freed entry
+--------------------------
+
+A first version of the retry-rotation case freed six entries and had the
+merges before the first two only. On the RTL it served streams 10, 0, 10
+and then 10 again, where interface section 8.1 as then written asked for
+stream 0. After the accept of a reissue, the bank picked its next offer
+while the other reissues of that free were still on their way to the miss
+table, and the first of them to come back rejected was the one of stream
+10. The tracker does what the specification says (section 4.7), where the
+offer is picked over the streams with an entry in RETRY. Interface section
+8.1 now says when a bank picks its offer and that a reissue on its way is
+not waiting, and the case puts a merge before every free, so that no
+reissue is on its way when the bank picks.
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 25861: retry rotation: free 4 in tracker bank 0 served 1 elements, last of stream 10, expected one of stream 0 after stream 10; served 10 0 10 10
+
+The same case separates the tracker of c23df32 from that of 1743341, as
+runs/r13_bounds.rst, section 8, asked. With the tracker of c23df32 it fails
+at the first free in all four banks, because the offer of stream 0 picked
+before the merge of stream 5 is still served after it.
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 25687: retry rotation: free 1 in tracker bank 0 served 1 elements, last of stream 0, expected one of stream 10 after the merge of stream 5; served 0
+
+``make bench-cases`` runs both new cases on bad RTL and requires their
+failures: the tracker of c23df32 (``tests/cases/tracker_offer_kept.sed``)
+and a verdict that counts a stream one entry high on lane 2 when it holds
+entries at both ends of the table
+(``tests/cases/verdict_ends_counted.sed``).
+
+5.7 Draw after the new cases
+----------------------------
+
+Sign-off's lock, design, bench, coverage and mutant checks were run alone
+on commit e25bc0a with four threads, in 910 s, while other work loaded the
+machine. The results are given below.
+
+=============================  =====================  =====================
+Figure                         Before (1743341)       After
+=============================  =====================  =====================
+Mutants caught, all            27 of 30               29 of 30
+Mutants caught, control        18 of 20               18 of 20
+Proved to change no output     1                      1
+Lines covered                  99.4 %                 99.4 %
+Branches covered               99.1 %                 99.1 %
+Bench runs                     12 of 12 pass          12 of 12 pass
+=============================  =====================  =====================
+
+Mutant 6 is caught by ``test=missfull`` and mutant 12 by ``test=replay``.
+Mutants 4, 93 and 101 survive for the reasons of sections 5.3 to 5.5.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 497 s
+   PASS  coverage     3 of 3 items passed, 541 s
+   PASS  mutants      2 of 2 items passed, 906 s
+           note: survivor 4 (all): rtl/tbu_expander.sv:281: bit 1 of the value after 'if (pick_onehot[q]) begin' inverted in 'count_pick | entry_count_released[q]', in the logic of u_expander.count_pick (Yosys's $or, pin A, bit 1 of 5)
+           note: survivor 93 (control): rtl/tbu_miss.sv:646: g_bank[1].u_tlb_bank.fill_valid stuck at 1 in 'fill_valid[bank] && fill_ready[bank]', in the logic of u_miss.entry_filled
+           note: survivor 101 (control): rtl/tbu_miss.sv:646: 'fill_valid[bank] && fill_ready[bank]' inverted, in the logic of u_miss.entry_filled
+
+5.8 Cost and what was not checked
+---------------------------------
+
+``test=missfull`` grew from 26,135 to 33,202 cycles and ``test=replay``
+from 11,865 to 15,488, so the twelve runs grew from 136,115 to 146,805
+cycles. Run back to back on the same loaded machine, the bench of the draw
+before took 10.5 to 11.0 s for the twelve runs and the new one 11.0 to 11.9
+s, about 5 to 8 % more, which keeps the runs near 6.5 s on an idle machine.
+``make bench-cases`` takes about 5 s.
+
+The reasons for mutants 4, 93 and 101 rest on the edge counts of the
+interface description and the RTL, and on all twelve runs passing with each
+mutant applied by hand; no proof was run. The new cases ran at seed 1 only,
+and not on the synthesized or final netlists.

@@ -77,7 +77,7 @@ Open, and stated wherever the figures are given:
   their paths and the power and drop figures are estimates.
 * Glitch power is left out, because the activity comes from a simulation
   without cell delays.
-* 5 mutants survive the draw; runs/r08_mutants.rst gives each with its reason.
+* 3 mutants survive the draw; runs/r08_mutants.rst gives each with its reason.
 * The bus plan's slack floors rest on a routing allowance calibrated on
   the layouts of this floorplan (doc/bus_plan.rst, section 5).
 * No bench case separates the two tracker changes; the round that showed
@@ -95,7 +95,7 @@ folder. Every view is rebuilt from the committed files by `make views`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: lock, design, the twelve bench runs, the mutant draw and coverage; the LANES check; synthesis through placement with its checks; equivalence of the placed netlist; sign-off's early run; the floorplan check |
+| `make test` | The CI test: lock, design, the twelve bench runs, the mutant draw and coverage; the LANES check; two bench cases on bad RTL; synthesis through placement with its checks; equivalence of the placed netlist; sign-off's early run; the floorplan check |
 | `make final` | Clock tree, routing and the merged GDS |
 | `make views` | Hand-off views in build/views/tbu: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, self-contained SDC at SS and FF, and the pin files of each edge |
 | `make pin-files` | Copies the built pin files to doc/, where sign-off holds them equal to the built ones |
