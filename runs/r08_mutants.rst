@@ -333,5 +333,15 @@ s, about 5 to 8 % more, which keeps the runs near 6.5 s on an idle machine.
 
 The reasons for mutants 4, 93 and 101 rest on the edge counts of the
 interface description and the RTL, and on all twelve runs passing with each
-mutant applied by hand; no proof was run. The new cases ran at seed 1 only,
-and not on the synthesized or final netlists.
+mutant applied by hand; no proof was run.
+
+Sign-off's gate simulation and bench checks were then run alone on the
+merged bench (run R19, four threads, 698 s). Both passed: the twelve runs
+with the new cases passed from seeds 1 to 3 and with all-ones data on the
+synthesized and on the final netlist of release 1.0 (24 of 24), and on the
+RTL (15 of 15). The bench figures were those of runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 232 s
+   PASS  gatesim      24 of 24 items passed, 693 s

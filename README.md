@@ -19,6 +19,11 @@ from a clean checkout of df3cc1b gave SIGNOFF PASS too, and the project's
 own checks that it runs after the sign-off passed (run R17,
 runs/r17_signoff.rst).
 
+Since the release, two bench cases have been added that catch two more
+mutants (run R19, runs/r08_mutants.rst, section 5). They pass on the RTL
+and in gate simulation of the released netlists. The design, layout and
+views are those of release 1.0.
+
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
@@ -48,7 +53,7 @@ release run R18 gave the same figures.
 | Scan | 16 chains, full scan | 16 chains, shift passes on the final netlist | `make scan-check`, R17 |
 | Equivalence | proved | RTL to synthesized and final netlists | R17 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | R17 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R17 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 at release 1.0; 29 of 30, 18 of 20 with the bench cases added since | R17, R19 |
 | Bus plan | agrees with the layout | 7 buses, no station, 95.9 to 99.8% of long-haul wire on the planned pair, every slack above its floor | `make bus-check`, R17 |
 | Pin plan | designed order | every interface one group in bit order (specification, section 9.1) | `make check-floorplan`, R17 |
 
