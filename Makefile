@@ -338,21 +338,25 @@ check-lanes:
 	sed -f tests/cases/lanes_guard_removed.sed rtl/$(DESIGN).sv > build/check_lanes/$(DESIGN)_bad.sv
 	! scripts/check_lanes.sh build/check_lanes/$(DESIGN)_bad.sv build/check_lanes/bad > build/check_lanes/bad.log
 
-# Two directed cases of the bench must fail on their bad RTL: a tracker that
-# keeps a held reissue offer across an accept in its bank, and a miss verdict
-# that counts a stream one entry high on lane 2
+# Three directed cases of the bench must fail on their bad RTL: a tracker
+# that keeps a held reissue offer across an accept in its bank, a miss verdict
+# that counts a stream one entry high on lane 2, and a tracker whose page
+# request of stream 8 takes the generation of every later context load
 BENCH_CASES := build/bench_cases
 bench_case   = $(call simulate,$(1),tbu_tb,$(RTL_MODELS) $(2) tb/tbu_model.sv tb/tbu_isolator.sv tb/tbu_tb.sv +test=$(3) +period_ns=1.176)
 
 bench-cases:
 	rm -rf $(BENCH_CASES)
-	mkdir -p $(BENCH_CASES)
+	mkdir -p $(BENCH_CASES)/generation
 	sed -f tests/cases/tracker_offer_kept.sed rtl/tbu_tracker.sv > $(BENCH_CASES)/tbu_tracker.sv
 	sed -f tests/cases/verdict_ends_counted.sed rtl/tbu_miss_verdict.sv > $(BENCH_CASES)/tbu_miss_verdict.sv
+	sed -f tests/cases/generation_follows_context.sed rtl/tbu_tracker.sv > $(BENCH_CASES)/generation/tbu_tracker.sv
 	$(call bench_case,$(BENCH_CASES)/offer_kept.log,$(patsubst rtl/tbu_tracker.sv,$(BENCH_CASES)/tbu_tracker.sv,$(RTL)),missfull) || true
 	grep "^BENCH FAIL: cycle [0-9]*: retry rotation: " $(BENCH_CASES)/offer_kept.log
 	$(call bench_case,$(BENCH_CASES)/ends_counted.log,$(patsubst rtl/tbu_miss_verdict.sv,$(BENCH_CASES)/tbu_miss_verdict.sv,$(RTL)),replay) || true
 	grep "^BENCH FAIL: cycle [0-9]*: scattered entries: " $(BENCH_CASES)/ends_counted.log
+	$(call bench_case,$(BENCH_CASES)/generation_follows.log,$(patsubst rtl/tbu_tracker.sv,$(BENCH_CASES)/generation/tbu_tracker.sv,$(RTL)),context) || true
+	grep "^BENCH FAIL: cycle [0-9]*: generation kept: " $(BENCH_CASES)/generation_follows.log
 
 # The test command of the README and of CI
 test: bench check-lanes bench-cases ci-flow equivalence early check-floorplan
