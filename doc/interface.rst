@@ -485,11 +485,15 @@ cycles (``test=latency``, figure ``conflict_translations_per_kcycle``).
 =========
 
 ``rst_n`` is captured in a port register and reaches the units two edges
-later. While the block is in reset every valid and ready output is low. After
-``rst_n`` rises, the IOTLB and the walk cache are cleared (256 cycles) before
-``desc_ready`` rises. The descriptor interface is reset as a whole: the DMA's
-credits and stream contexts share ``rst_n``, so after a reset the DMA reloads
-the contexts and holds two credits a stream.
+later. It must be low at three or more consecutive rising edges of ``clk``.
+After a shorter reset the outputs still show their values from before the
+reset at the first edges at which ``rst_n`` is high again, so ``desc_ready``
+can be high there and a packet that the DMA offers would be lost. While the
+block is in reset every valid and ready output is low. After ``rst_n`` rises,
+the IOTLB and the walk cache are cleared (256 cycles) before ``desc_ready``
+rises. The descriptor interface is reset as a whole: the DMA's credits and
+stream contexts share ``rst_n``, so after a reset the DMA reloads the
+contexts and holds two credits a stream.
 
 The walker and the interconnect run through a reset of the block alone. For
 4,096 cycles after ``rst_n`` rises the block accepts and drops every walk
