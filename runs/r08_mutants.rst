@@ -345,3 +345,208 @@ RTL (15 of 15). The bench figures were those of runs/signoff.csv.
 
    PASS  bench        15 of 15 items passed, 232 s
    PASS  gatesim      24 of 24 items passed, 693 s
+
+6. Review draw at seed 2
+========================
+
+A review draw with seed 2 was made on commit f1f7ae7 (sign-off's mutant
+check alone, four threads, 815 s). It caught 26 of 30 mutants over all
+modules and 19 of 20 in control logic, and one more (mutant 28) was proved
+to change no output. Each of the five survivors was traced to the expression
+that it changes in the netlist of the draw and applied by hand to a scratch
+copy of the RTL, which ran all twelve bench runs. One breaks a stated rule in
+a situation that no case built, and now has a case. Four change nothing that
+a stated rule or bound constrains, and still survive.
+
+The survivors and their fate are given below.
+
+=======  ======================================  ==========================================
+Mutant   Change in the netlist of the draw       Result
+=======  ======================================  ==========================================
+107      The generation of stream 8's page       Caught by the generation-kept case of
+         request follows the context table       ``test=context`` (section 6.1)
+21       ``pick_valid`` of the expander without  Survives, changes no output at any reset
+         its reset                               length (section 6.2)
+1        Round-two grant of lane 1 sees bank 3   Survives, changes only when lane 1 is
+         taken whenever lane 3 is ahead          granted (section 6.3)
+12       The fill pick leaves entry 14 out of    Survives, changes only the order of fills
+         its mask after a grant to entry 3       (section 6.4)
+19       ``slot_free`` of stream 8 stuck at 1    Survives, needs a DMA that breaks the
+                                                 credit rule (section 6.5)
+=======  ======================================  ==========================================
+
+6.1 Request generation (mutant 107)
+-----------------------------------
+
+The mutant holds the condition of line 412 of ``rtl/tbu_tracker.sv`` at 1 for
+stream 8, in the register that keeps the generation of the stream's
+outstanding page request. ``outstanding_gen_q[8]`` then takes the stream's
+generation from the context table at every edge, not only when a request is
+raised. A page request carries the generation of its stream when it was
+raised (interface section 7), a context load acts only on the descriptors
+accepted after it (section 3.2), and a resolution matches a request with the
+same page and the same generation (section 3.3). If stream 8 is loaded with
+a new generation while its request is outstanding, the tracker compares
+resolutions with the new generation. Software's answer, which carries the
+request's generation, is dropped and the stream never goes on, and a
+resolution with the new generation would match in its place. The random part
+of ``test=context`` loads contexts at random, but never stream 8 while its
+request was outstanding.
+
+The generation-kept case, at the end of ``test=context``, has each of the 16
+streams fail on a page of its own, waits until every page request is held by
+software, loads every stream again with a new generation, and then answers
+each request with a success resolution of the request's own generation.
+Every stream must release both of its elements ok within 2,000 cycles. In
+the draw of section 6.6 it fails at stream 8 on the mutant, as below.
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 9094: generation kept: not released ok within 2000 cycles of resolutions with the generation of their page requests, streams 8
+
+``make bench-cases`` runs the case on a tracker in which the request
+generation of stream 8 follows every context load
+(``tests/cases/generation_follows_context.sed``) and requires this failure.
+The same change in all 16 streams stops stream 1 already in the random part
+of the run, at the watchdog, so the bad case keeps to stream 8 and the new
+case is the one that fails.
+
+6.2 Pick valid without reset (mutant 21)
+----------------------------------------
+
+The mutant removes the reset of ``pick_valid`` in the expander
+(``rtl/tbu_expander.sv``, line 252), while ``pick_stream`` keeps its own. In
+reset, ``pick_valid`` then takes the OR of the pick. After the expander's
+first reset edge the slots, the counts and the port register of the ingress
+are reset, so the pick is empty and ``pick_valid`` is low from the second
+reset edge on. Only a reset that reaches the units for one edge leaves it
+high, for the first cycle after the reset. In that cycle every lane queue
+still shows its reset value, ``lane_ready`` low, so the pick makes no
+translation and writes back only the empty slot of stream 0. The mutant
+therefore changes no output at any reset length. In a scratch run with a
+reset of one edge in mid-traffic, ``pick_valid`` was high for that one cycle
+and every port event afterwards was that of the RTL.
+
+The same scratch runs showed that the interface did not say how long
+``rst_n`` must be low. Because the outputs follow ``rst_n`` two edges late
+(specification, section 4.1), ``desc_ready`` was still high at the first
+edge with ``rst_n`` high after a reset of one or two edges, and the bench's
+model failed the RTL itself there. With three edges it was low. Interface
+section 10 now requires ``rst_n`` low at three or more rising edges. The
+RTL already behaves so and the specification implies it, and every bench
+run and the reset X check (8 edges) reset for longer.
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 320: desc: desc_ready high 0 cycles after reset, before the IOTLB can be clear
+
+6.3 Round-two grant (mutant 1)
+------------------------------
+
+The mutant sets bit 3 of ``second_open[3]`` (lane 3, bank 3) to 1 in one term
+of the round-two grant, the one that masks lane 1 with ``ahead[3][1]``
+(``rtl/tbu_xbar.sv``, line 181). That term is high when lane 2 or lane 3
+heads the rotation. The second entry of lane 1 is then refused bank 3
+whenever lane 3 is ahead of it, even when lane 3 asks for no bank in round
+two, and bank 3 can stay unused in that cycle. Lane 1 is served once the
+rotation moves on, so no entry waits for good. The specification (section
+4.4) grants at most one entry a lane and one lookup a bank, in a rotating
+order, and does not require a free bank to be used. The only throughput
+target is that of the workload.
+
+With the mutant applied by hand all twelve runs pass. The workload stays at
+3,977 translations per 1,000 cycles and the conflict figure falls from
+3,256 to 3,156. The walk, invalidate, missfull and other runs change only in
+their cycle counts and in how misses split between walks and leaf reads
+(the walk run takes 10,314 cycles instead of 10,156). A target for the
+conflict figure would catch the mutant, but it would be a figure of the RTL
+and not a rule of the specification, so the mutant survives.
+
+6.4 Fill pick (mutant 12)
+-------------------------
+
+The mutant removes ``grant[3]`` from ``above_grant[14]`` of the IOTLB fill
+pick alone (``rtl/tbu_miss_arbiter.sv``, line 56, instance ``u_fill_pick``).
+After a fill grant to miss-table entry 3, the round-robin mask leaves out
+entry 14. At the next pick, when none of entries 4 to 13 waits, entry 15
+or one of entries 0 to 2 can then fill before it. The next grant to any
+other entry sets the mask right again. The specification
+states no order of fills between entries. Each fill still comes before its
+entry's ``done`` (section 4.6), and an uncontended miss has only one entry
+filling, so the bounds of interface section 9.3 hold. With the mutant
+applied by hand, every line of all twelve runs was that of the RTL,
+including the cycle counts, so the bench never builds the situation either.
+The mutant survives.
+
+6.5 Descriptor slot of stream 8 (mutant 19)
+-------------------------------------------
+
+The mutant loads bit 8 of the ``slot_free`` register with 1 at every edge
+(``rtl/tbu_expander.sv``, line 120). The ingress would then push a
+descriptor of stream 8 while both of its slots hold one. That needs a third
+descriptor of the stream at the port while two are not yet expanded. A
+descriptor frees its slot when its last translation is made, at least seven
+edges before that translation leaves the output port with ``last`` and
+returns the credit (interface section 8.4), and a dropped descriptor takes
+neither a credit nor a slot. With two credits a stream, the DMA can never
+offer a third descriptor while both slots are full, so the register is
+always 1 where it matters. The mutant changes no output under the credit
+rule, and a case would need a DMA that breaks it. Every line of all twelve
+runs was that of the RTL. The mutant survives.
+
+6.6 Draws after the new case
+----------------------------
+
+Both draws were run on commit 751093e with four threads, while other work
+loaded the machine. The review draw at seed 2 took 543 s in the mutant check
+(9 min 6 s in all), and the default draw, with sign-off's bench and coverage
+checks, took 13 min 43 s. The results are given below.
+
+===============================  =============  =============  =============  =============
+Figure                           Seed 2,        Seed 2,        Default,       Default,
+                                 f1f7ae7        751093e        section 5.7    751093e
+===============================  =============  =============  =============  =============
+Mutants caught, all              26 of 30       26 of 30       29 of 30       29 of 30
+Mutants caught, control          19 of 20       20 of 20       18 of 20       18 of 20
+Proved to change no output       1              1              1              1
+Lines covered                    not run        not run        99.4 %         99.4 %
+Branches covered                 not run        not run        99.1 %         99.1 %
+Bench runs                       not run        not run        12 of 12 pass  12 of 12 pass
+===============================  =============  =============  =============  =============
+
+Mutant 107 is caught by ``test=context``. Mutants 1, 12, 19 and 21 survive
+for the reasons of sections 6.2 to 6.5, and the default draw keeps the
+survivors of section 5.7 (mutants 4, 93 and 101). The bench figures are
+those of runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 543 s
+           note: survivor 1 (all): rtl/tbu_xbar.sv:181: u_xbar.second_open[15] stuck at 1 in 'second_open[m] & {BANKS{ahead[m][l]}}', in the logic of u_xbar.second_win (Yosys's $and, pin A, bit 3 of 4)
+           note: survivor 12 (all): rtl/tbu_miss_arbiter.sv:56: u_miss.u_fill_pick.grant[3] stuck at 0 in 'above_grant[e] | grant[lower]', in the logic of u_miss.u_fill_pick.above_grant
+           note: survivor 19 (all): rtl/tbu_expander.sv:120: '!(slot_valid_next[s][0] && slot_valid_next[s][1])' stuck at 1, in the logic of u_expander.slot_free
+           note: survivor 21 (all): rtl/tbu_expander.sv:252: u_expander.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_expander.pick_valid
+
+   PASS  bench        15 of 15 items passed, 457 s
+   PASS  coverage     3 of 3 items passed, 495 s
+   PASS  mutants      2 of 2 items passed, 820 s
+
+6.7 Cost and what was not checked
+---------------------------------
+
+``test=context`` grew from 7,123 to 7,405 cycles, so the twelve runs grew
+from 146,505 to 146,787 cycles (0.2 %). Run back to back six times each on
+the loaded machine, alternating, the twelve runs of the draw before took 8.3
+to 9.6 s and the new ones 8.8 to 10.4 s. The spread is larger than the
+added cycles explain and was not traced. Sign-off's bench check gave 10.8 s
+of RTL simulation. ``make bench-cases`` takes about 7 s with its third run.
+
+The reasons for mutants 1, 12, 19 and 21 rest on the RTL, the netlist of the
+draw and all twelve runs passing with each mutant applied by hand; no proof
+was run. No bench run resets for exactly the three edges that interface
+section 10 now requires.
+
+In the scratch runs with a reset of one to three edges in mid-traffic, the
+RTL's assertion that a bank result comes two edges after its lookup fired
+in IOTLB banks 1 and 2 just after the reset, while every port event was
+right. With four or more edges it did not fire. This was not traced.
