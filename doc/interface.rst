@@ -485,10 +485,12 @@ cycles (``test=latency``, figure ``conflict_translations_per_kcycle``).
 =========
 
 ``rst_n`` is captured in a port register and reaches the units two edges
-later. It must be low at three or more consecutive rising edges of ``clk``.
-After a shorter reset the outputs still show their values from before the
-reset at the first edges at which ``rst_n`` is high again, so ``desc_ready``
-can be high there and a packet that the DMA offers would be lost. While the
+later. It must be low at eight or more consecutive rising edges of
+``clk``, the shortest reset that the bench and the reset check apply. After a
+reset of one or two edges the outputs still show their values from before
+the reset at the first edges at which ``rst_n`` is high again, so
+``desc_ready`` can be high there and a packet that the DMA offers would be
+lost. While the
 block is in reset every valid and ready output is low. After ``rst_n`` rises,
 the IOTLB and the walk cache are cleared (256 cycles) before ``desc_ready``
 rises. The descriptor interface is reset as a whole: the DMA's credits and

@@ -432,9 +432,11 @@ The same scratch runs showed that the interface did not say how long
 (specification, section 4.1), ``desc_ready`` was still high at the first
 edge with ``rst_n`` high after a reset of one or two edges, and the bench's
 model failed the RTL itself there. With three edges it was low. Interface
-section 10 now requires ``rst_n`` low at three or more rising edges. The
-RTL already behaves so and the specification implies it, and every bench
-run and the reset X check (8 edges) reset for longer.
+section 10 now requires ``rst_n`` low at eight or more rising edges, the
+shortest reset that the bench (12 and 20 edges in its runs) and the reset X
+check (8 edges) apply, because resets of three to seven edges were tried
+only in the scratch runs and one of them made an RTL assertion fire
+(section 6.7).
 
 .. code-block:: text
 
@@ -543,10 +545,12 @@ of RTL simulation. ``make bench-cases`` takes about 7 s with its third run.
 
 The reasons for mutants 1, 12, 19 and 21 rest on the RTL, the netlist of the
 draw and all twelve runs passing with each mutant applied by hand; no proof
-was run. No bench run resets for exactly the three edges that interface
-section 10 now requires.
+was run. No bench run resets for exactly the eight edges that interface
+section 10 now requires; the reset X check does, with no traffic before it.
 
 In the scratch runs with a reset of one to three edges in mid-traffic, the
 RTL's assertion that a bank result comes two edges after its lookup fired
 in IOTLB banks 1 and 2 just after the reset, while every port event was
-right. With four or more edges it did not fire. This was not traced.
+right. With four or more edges it did not fire. This was not traced, and
+is one reason why interface section 10 asks for eight edges, the shortest
+reset that a committed check applies.

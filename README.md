@@ -19,10 +19,11 @@ from a clean checkout of df3cc1b gave SIGNOFF PASS too, and the project's
 own checks that it runs after the sign-off passed (run R17,
 runs/r17_signoff.rst).
 
-Since the release, two bench cases have been added that catch two more
-mutants (run R19, runs/r08_mutants.rst, section 5). They pass on the RTL
-and in gate simulation of the released netlists. The design, layout and
-views are those of release 1.0.
+Since the release, three bench cases have been added that catch three
+more mutants (runs R19 and R20, runs/r08_mutants.rst, sections 5 and 6),
+and interface section 10 states the shortest reset. The first two cases
+pass in gate simulation of the released netlists (R19). The design, layout
+and views are those of release 1.0.
 
 ## Targets and results
 
@@ -53,7 +54,7 @@ release run R18 gave the same figures.
 | Scan | 16 chains, full scan | 16 chains, shift passes on the final netlist | `make scan-check`, R17 |
 | Equivalence | proved | RTL to synthesized and final netlists | R17 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | R17 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 at release 1.0; 29 of 30, 18 of 20 with the bench cases added since | R17, R19 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 at release 1.0; 29 of 30, 18 of 20 with the bench cases added since; review draw at seed 2: 26 of 30, 20 of 20 | R17, R19, R20 |
 | Bus plan | agrees with the layout | 7 buses, no station, 95.9 to 99.8% of long-haul wire on the planned pair, every slack above its floor | `make bus-check`, R17 |
 | Pin plan | designed order | every interface one group in bit order (specification, section 9.1) | `make check-floorplan`, R17 |
 
@@ -85,7 +86,11 @@ Open, and stated wherever the figures are given:
   their paths and the power and drop figures are estimates.
 * Glitch power is left out, because the activity comes from a simulation
   without cell delays.
-* 3 mutants survive the draw; runs/r08_mutants.rst gives each with its reason.
+* 3 mutants survive the draw, and 4 the review draw at seed 2;
+  runs/r08_mutants.rst, sections 5 and 6, gives each with its reason.
+* An RTL assertion on the IOTLB banks' result timing fired after resets of
+  one to three edges in mid-traffic, with every port event right; this was
+  not traced, and interface section 10 asks for a reset of eight edges.
 * The bus plan's slack floors rest on a routing allowance calibrated on
   the layouts of this floorplan (doc/bus_plan.rst, section 5).
 * No bench case separates the two tracker changes; the round that showed
