@@ -554,3 +554,13 @@ in IOTLB banks 1 and 2 just after the reset, while every port event was
 right. With four or more edges it did not fire. This was not traced, and
 is one reason why interface section 10 asks for eight edges, the shortest
 reset that a committed check applies.
+
+Sign-off's gate simulation and bench checks were then run alone on commit
+04b3367 (four threads, 718 s). The twelve runs with the generation-kept
+case passed from seeds 1 to 3 and with all-ones data on the synthesized and
+on the final netlist of release 1.0 (24 of 24), and on the RTL (15 of 15).
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 390 s
+   PASS  gatesim      24 of 24 items passed, 718 s

@@ -21,8 +21,8 @@ runs/r17_signoff.rst).
 
 Since the release, three bench cases have been added that catch three
 more mutants (runs R19 and R20, runs/r08_mutants.rst, sections 5 and 6),
-and interface section 10 states the shortest reset. The first two cases
-pass in gate simulation of the released netlists (R19). The design, layout
+and interface section 10 states the shortest reset. All three pass in
+gate simulation of the released netlists (R20). The design, layout
 and views are those of release 1.0.
 
 ## Targets and results
