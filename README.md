@@ -74,7 +74,9 @@ the hand-off views with self-contained constraints, the timing views held
 to the port budgets, the pin files for each neighbour, and the bounds of
 interface section 9.2 with their bench cases. The RTL is frozen at commit
 1743341, after two changes to the tracker that the bench's retry-order
-case called for (specification, section 10).
+case called for (specification, section 10). Since the release, the
+bench's retry-rotation case tells the two tracker versions apart
+(runs/r13_bounds.rst, section 8).
 
 Open, and stated wherever the figures are given:
 
@@ -93,8 +95,6 @@ Open, and stated wherever the figures are given:
   not traced, and interface section 10 asks for a reset of eight edges.
 * The bus plan's slack floors rest on a routing allowance calibrated on
   the layouts of this floorplan (doc/bus_plan.rst, section 5).
-* No bench case separates the two tracker changes; the round that showed
-  the difference came about by accident (runs/r13_bounds.rst, section 8).
 
 ## Use
 
