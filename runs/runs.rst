@@ -34,4 +34,5 @@ R17   whole sign-off      +29.6       0       +10.0            0    22075  73,75
 R18   release run         +29.6       0       +10.0            0    22075  73,756  r18_release.rst
 R19   bench (survivors)                                                            r08_mutants.rst
 R20   mutants (seed 2)                                                             r08_mutants.rst
+R21   DRC review (14)                                                              r21_drc_review.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================

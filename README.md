@@ -49,7 +49,7 @@ release run R18 gave the same figures.
 | Starting utilization | 52% | 52.0% at the floorplan | `make vt-check`, R17 |
 | Outline | at most 38,305 um2 (goal) | 246.726 x 155.250 um (38,304 um2) | R17 |
 | Signal layers | M1 to M7 | M2 to M7 used; no opens, shorts or router violations | R17 |
-| DRC, LVS | clean | pass; DRC on 80 of 400 windows, with the rule classes that stock blocks break not judged; LVS by tracing metal to pins, the kit has no device deck | R17 |
+| DRC, LVS | clean | pass; DRC on 80 of 400 windows, with the rule classes that stock blocks break not judged, and no violation in 281 windows over 14 draws; LVS by tracing metal to pins, the kit has no device deck | R17, R21 |
 | Cells | estimate 50,000, ceiling 100,000 | 73,756 standard cells and 19 memories (LANES = 4) | R17 |
 | Scan | 16 chains, full scan | 16 chains, shift passes on the final netlist | `make scan-check`, R17 |
 | Equivalence | proved | RTL to synthesized and final netlists | R17 |
@@ -81,7 +81,9 @@ bench's retry-rotation case tells the two tracker versions apart
 Open, and stated wherever the figures are given:
 
 * DRC judges 80 of the die's 400 windows a draw; the rule classes that
-  stock blocks break are not judged.
+  stock blocks break are not judged. Fourteen draws found no violation in
+  281 distinct windows, and 119 were never drawn, most of them on or at
+  the edges of the memory macros (run R21, runs/r21_drc_review.rst).
 * The kit has no device-level LVS deck, so LVS traces metal and vias to
   the cells' pins, and the memories are black boxes taken as their pins.
 * The memories have typical-only timing views and estimated power, so
