@@ -10,3 +10,7 @@ SIM_OPTIONS = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescal
 
 # $(call simulate,log,top,arguments): compile and run; exits 1 on $error
 simulate = poppy sim --top $(2) $(SIM_OPTIONS) $(3) > $(1) 2>&1
+
+# $(call simulate_beside,log,top,second top,arguments): the same with a
+# second top module, such as a monitor, beside the first
+simulate_beside = poppy sim --top $(2) --top $(3) $(SIM_OPTIONS) $(4) > $(1) 2>&1
