@@ -338,25 +338,49 @@ check-lanes:
 	sed -f tests/cases/lanes_guard_removed.sed rtl/$(DESIGN).sv > build/check_lanes/$(DESIGN)_bad.sv
 	! scripts/check_lanes.sh build/check_lanes/$(DESIGN)_bad.sv build/check_lanes/bad > build/check_lanes/bad.log
 
-# Three directed cases of the bench must fail on their bad RTL: a tracker
+# Four directed cases of the bench must fail on their bad RTL: a tracker
 # that keeps a held reissue offer across an accept in its bank, a miss verdict
-# that counts a stream one entry high on lane 2, and a tracker whose page
-# request of stream 8 takes the generation of every later context load
+# that counts a stream one entry high on lane 2, a tracker whose page
+# request of stream 8 takes the generation of every later context load, and
+# IOTLB banks whose result-valid register keeps its value one edge into a
+# reset, which only the banks' result assertion sees in the reset test
 BENCH_CASES := build/bench_cases
 bench_case   = $(call simulate,$(1),tbu_tb,$(RTL_MODELS) $(2) tb/tbu_model.sv tb/tbu_isolator.sv tb/tbu_tb.sv +test=$(3) +period_ns=1.176)
 
 bench-cases:
 	rm -rf $(BENCH_CASES)
-	mkdir -p $(BENCH_CASES)/generation
+	mkdir -p $(BENCH_CASES)/generation $(BENCH_CASES)/held
 	sed -f tests/cases/tracker_offer_kept.sed rtl/tbu_tracker.sv > $(BENCH_CASES)/tbu_tracker.sv
 	sed -f tests/cases/verdict_ends_counted.sed rtl/tbu_miss_verdict.sv > $(BENCH_CASES)/tbu_miss_verdict.sv
 	sed -f tests/cases/generation_follows_context.sed rtl/tbu_tracker.sv > $(BENCH_CASES)/generation/tbu_tracker.sv
+	sed -f tests/cases/result_held_in_reset.sed rtl/tbu_tlb_bank.sv > $(BENCH_CASES)/held/tbu_tlb_bank.sv
+	! cmp -s rtl/tbu_tlb_bank.sv $(BENCH_CASES)/held/tbu_tlb_bank.sv
 	$(call bench_case,$(BENCH_CASES)/offer_kept.log,$(patsubst rtl/tbu_tracker.sv,$(BENCH_CASES)/tbu_tracker.sv,$(RTL)),missfull) || true
 	grep "^BENCH FAIL: cycle [0-9]*: retry rotation: " $(BENCH_CASES)/offer_kept.log
 	$(call bench_case,$(BENCH_CASES)/ends_counted.log,$(patsubst rtl/tbu_miss_verdict.sv,$(BENCH_CASES)/tbu_miss_verdict.sv,$(RTL)),replay) || true
 	grep "^BENCH FAIL: cycle [0-9]*: scattered entries: " $(BENCH_CASES)/ends_counted.log
 	$(call bench_case,$(BENCH_CASES)/generation_follows.log,$(patsubst rtl/tbu_tracker.sv,$(BENCH_CASES)/generation/tbu_tracker.sv,$(RTL)),context) || true
 	grep "^BENCH FAIL: cycle [0-9]*: generation kept: " $(BENCH_CASES)/generation_follows.log
+	$(call bench_case,$(BENCH_CASES)/result_held.log,$(patsubst rtl/tbu_tlb_bank.sv,$(BENCH_CASES)/held/tbu_tlb_bank.sv,$(RTL)),reset) || true
+	grep -m 4 "tbu_tlb_bank: result not two edges after its lookup, or after a reset edge" $(BENCH_CASES)/result_held.log
+
+# Edge-by-edge trace of the reset path of every IOTLB bank in the bench's
+# reset test, with rst_n low at RESET_TRACE_EDGES edges; RTL only, not part
+# of make test. RESET_TRACE_BANK replaces the bank's source, for instance with
+# the bank of an earlier commit written out by git show.
+RESET_TRACE       := build/reset_trace
+RESET_TRACE_EDGES ?= 3
+RESET_TRACE_BANK  ?= rtl/tbu_tlb_bank.sv
+RESET_TRACE_LOG    = $(RESET_TRACE)/$(basename $(notdir $(RESET_TRACE_BANK)))_$(RESET_TRACE_EDGES).log
+
+.PHONY: reset-trace
+reset-trace:
+	mkdir -p $(RESET_TRACE)
+	$(call simulate_beside,$(RESET_TRACE_LOG),tbu_tb,reset_trace,$(RTL_MODELS) \
+	  $(patsubst rtl/tbu_tlb_bank.sv,$(RESET_TRACE_BANK),$(RTL)) tb/tbu_model.sv tb/tbu_isolator.sv tb/tbu_tb.sv \
+	  tests/reset_trace.sv +test=reset +reset_edges=$(RESET_TRACE_EDGES) +period_ns=1.176) || true
+	sed -n '/directed reset/,/directed generation/p' $(RESET_TRACE_LOG) | grep -E "^TRACE|tbu_tlb_bank: |^BENCH|^tbu_tb: directed reset"
+	tail -n 1 $(RESET_TRACE_LOG)
 
 # The test command of the README and of CI
 test: bench check-lanes bench-cases ci-flow equivalence early check-floorplan

@@ -327,8 +327,12 @@ module tbu_tlb_bank
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lookup_valid && macro_reserved))
     else $error("tbu_tlb_bank: lookup in a macro cycle of a fill or clearing");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_valid == $past(lookup_valid, 2))
-    else $error("tbu_tlb_bank: result not two edges after its lookup");
+  // A result comes two edges after its lookup, and a reset edge at either of
+  // the two cancels it. The rule holds at every edge, in reset too, once
+  // rst_n is known two edges back.
+  assert property (@(posedge clk) !$isunknown({$past(rst_n, 2), $past(rst_n, 1)})
+                   |-> res_valid == ($past(rst_n, 2) && $past(rst_n, 1) && $past(lookup_valid, 2)))
+    else $error("tbu_tlb_bank: result not two edges after its lookup, or after a reset edge");
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fill_compare && lookup_held_valid))
     else $error("tbu_tlb_bank: lookup compare in a fill compare cycle");
