@@ -144,7 +144,9 @@ the ready inputs (``out_ready``, ``axi_arready``, ``ptw_req_ready``,
 ``pri_ready``) all at 1 or all at 0. Ready held high lets a handshake clear
 a valid register that has lost its reset, so each view runs once with each
 setting. The sequence is given below, with edges counted as rising edges of
-``clk`` after the fall of ``rst_n``.
+``clk`` after the fall of ``rst_n``. ``rst_n`` is low at three edges, the
+shortest reset of interface section 10, and the units take the reset at
+edges 3 to 5.
 
 =============================  ===========================================
 Time                           Action
@@ -152,8 +154,8 @@ Time                           Action
 0.294 ns, before edge 1        ``rst_n`` falls
 After edge 1                   At least one control output must be unknown
 After edge 3                   Checking starts
-0.294 ns after edge 8          ``rst_n`` rises
-After edge 408                 Checking ends
+0.294 ns after edge 3          ``rst_n`` rises
+After edge 403                 Checking ends
 =============================  ===========================================
 
 The control outputs are ``desc_ready``, ``out_valid[3:0]``,
@@ -172,9 +174,9 @@ table gives what both views showed, which is the same in every run.
 ==================  ==============================================
 Output              Behaviour after edge 3
 ==================  ==============================================
-``desc_ready``      Low, first high after edge 268
-``axi_rready``      Low, first high after edge 11
-``ptw_rsp_ready``   Low, first high after edge 11
+``desc_ready``      Low, first high after edge 263
+``axi_rready``      Low, first high after edge 6
+``ptw_rsp_ready``   Low, first high after edge 6
 Others              Low throughout
 ==================  ==============================================
 
@@ -189,7 +191,7 @@ X sooner than the gates do.
 ``tests/cases/pri_valid_reset_removed.sed`` deletes the reset of
 ``pri_valid`` in a copy of the page-request queue under
 ``build/checks/reset/bad``. With the ready inputs at 0 the check reports
-``pri_valid`` unknown in all 810 samples from edge 3 on. With them at 1 the
+``pri_valid`` unknown in all 800 samples from edge 3 on. With them at 1 the
 run passes, because ``pri_ready`` clears the register at the first edge.
 
 5. Limits

@@ -484,14 +484,20 @@ cycles (``test=latency``, figure ``conflict_translations_per_kcycle``).
 10. Reset
 =========
 
-``rst_n`` is captured in a port register and reaches the units two edges
-later. It must be low at eight or more consecutive rising edges of
-``clk``, the shortest reset that the bench and the reset check apply. After a
-reset of one or two edges the outputs still show their values from before
-the reset at the first edges at which ``rst_n`` is high again, so
-``desc_ready`` can be high there and a packet that the DMA offers would be
-lost. While the
-block is in reset every valid and ready output is low. After ``rst_n`` rises,
+``rst_n`` is synchronous. It is captured in a port register, passes a
+second register, one copy a unit, and reaches the units two edges after
+the block samples it. It must be low at three or more consecutive rising
+edges of ``clk``. Counting the first rising edge at which ``rst_n`` is low
+as edge 1, a reset of *k* edges reaches the units at edges 3 to *k* + 2,
+and every valid and ready output is low at edges 4 to *k* + 3. At edges 1
+to 3 the outputs can still hold their values from before the reset, but
+with three or more low edges that is never at an edge at which ``rst_n`` is
+high, so the DMA, which shares ``rst_n``, sees only outputs from after the
+reset. A reset of one or two edges still reaches every unit for as many
+edges, but the outputs from before it show at the first two or one edges at
+which ``rst_n`` is high again, where a packet that the DMA offers on a high
+``desc_ready`` is lost and a translation or link request from before the
+reset can still be taken. After ``rst_n`` rises,
 the IOTLB and the walk cache are cleared (256 cycles) before ``desc_ready``
 rises. The descriptor interface is reset as a whole: the DMA's credits and
 stream contexts share ``rst_n``, so after a reset the DMA reloads the

@@ -436,7 +436,8 @@ section 10 now requires ``rst_n`` low at eight or more rising edges, the
 shortest reset that the bench (12 and 20 edges in its runs) and the reset X
 check (8 edges) apply, because resets of three to seven edges were tried
 only in the scratch runs and one of them made an RTL assertion fire
-(section 6.7).
+(section 6.7). Run R22 replaced the eight edges with three
+(runs/r22_short_reset.rst).
 
 .. code-block:: text
 
@@ -553,7 +554,10 @@ RTL's assertion that a bank result comes two edges after its lookup fired
 in IOTLB banks 1 and 2 just after the reset, while every port event was
 right. With four or more edges it did not fire. This was not traced, and
 is one reason why interface section 10 asks for eight edges, the shortest
-reset that a committed check applies.
+reset that a committed check applies. Run R22 (runs/r22_short_reset.rst)
+later traced it to the assertion, restated it, and set the shortest reset
+to three edges, which the bench's reset test and the reset X check now
+apply.
 
 Sign-off's gate simulation and bench checks were then run alone on commit
 04b3367 (four threads, 718 s). The twelve runs with the generation-kept

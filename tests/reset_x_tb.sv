@@ -6,8 +6,10 @@
 
 module reset_x_tb;
 
+  // rst_n is low at the shortest reset of interface section 10, three rising
+  // edges; the units take it from the third
   localparam realtime PERIOD = 1.176ns;
-  localparam int      RESET_EDGES = 8;
+  localparam int      RESET_EDGES = 3;
   localparam int      FIRST_CHECKED = 3;
   localparam int      AFTER_EDGES = 400;
 
