@@ -513,3 +513,10 @@ it follow the miss table's accepts. A surviving mutant then had the case
 run in every tracker bank, where an offer picked before an accept was
 served after it, and commit 1743341 gives such an offer up. The RTL is
 frozen again at commit 1743341.
+
+One later change touched an assertion alone. The IOTLB banks' check that a
+result comes two edges after its lookup fired after resets of one to three
+edges, because it compared across a reset edge that had cancelled the
+lookup; commit 425533f restated it across a reset (runs/r22_short_reset.rst).
+Synthesis of that RTL gives a netlist byte-identical to that of commit
+1743341, so the logic is still the frozen one.

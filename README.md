@@ -20,10 +20,14 @@ own checks that it runs after the sign-off passed (run R17,
 runs/r17_signoff.rst).
 
 Since the release, three bench cases have been added that catch three
-more mutants (runs R19 and R20, runs/r08_mutants.rst, sections 5 and 6),
-and interface section 10 states the shortest reset. All three pass in
-gate simulation of the released netlists (R20). The design, layout
-and views are those of release 1.0.
+more mutants (runs R19 and R20, runs/r08_mutants.rst, sections 5 and 6).
+The IOTLB banks' result assertion, which fired after resets of one to three
+edges, was traced to the assertion itself and restated, and interface
+section 10 now states the design's shortest reset, three edges, which the
+bench's reset test and the reset check apply (run R22,
+runs/r22_short_reset.rst). Only the assertion changed in the RTL: synthesis
+gives a netlist byte-identical to release 1.0's. The design, layout and
+views are those of release 1.0.
 
 ## Targets and results
 
@@ -74,7 +78,8 @@ the hand-off views with self-contained constraints, the timing views held
 to the port budgets, the pin files for each neighbour, and the bounds of
 interface section 9.2 with their bench cases. The RTL is frozen at commit
 1743341, after two changes to the tracker that the bench's retry-order
-case called for (specification, section 10). Since the release, the
+case called for (specification, section 10); since then only the IOTLB
+banks' result assertion was restated (R22). Since the release, the
 bench's retry-rotation case tells the two tracker versions apart
 (runs/r13_bounds.rst, section 8).
 
@@ -92,9 +97,6 @@ Open, and stated wherever the figures are given:
   without cell delays.
 * 3 mutants survive the draw, and 4 the review draw at seed 2;
   runs/r08_mutants.rst, sections 5 and 6, gives each with its reason.
-* An RTL assertion on the IOTLB banks' result timing fired after resets of
-  one to three edges in mid-traffic, with every port event right; this was
-  not traced, and interface section 10 asks for a reset of eight edges.
 * The bus plan's slack floors rest on a routing allowance calibrated on
   the layouts of this floorplan (doc/bus_plan.rst, section 5).
 
@@ -109,7 +111,8 @@ folder. Every view is rebuilt from the committed files by `make views`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: lock, design, the twelve bench runs, the mutant draw and coverage; the LANES check; two bench cases on bad RTL; synthesis through placement with its checks; equivalence of the placed netlist; sign-off's early run; the floorplan check |
+| `make test` | The CI test: lock, design, the twelve bench runs, the mutant draw and coverage; the LANES check; four bench cases on bad RTL; synthesis through placement with its checks; equivalence of the placed netlist; sign-off's early run; the floorplan check |
+| `make reset-trace RESET_TRACE_EDGES=N` | The bench's reset test with `rst_n` low for N edges and the reset path of each IOTLB bank printed edge by edge (RTL; N below 3 fails the port rules) |
 | `make final` | Clock tree, routing and the merged GDS |
 | `make views` | Hand-off views in build/views/tbu: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, self-contained SDC at SS and FF, and the pin files of each edge |
 | `make pin-files` | Copies the built pin files to doc/, where sign-off holds them equal to the built ones |
