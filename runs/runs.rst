@@ -35,4 +35,6 @@ R18   release run         +29.6       0       +10.0            0    22075  73,75
 R19   bench (survivors)                                                            r08_mutants.rst
 R20   mutants (seed 2)                                                             r08_mutants.rst
 R21   DRC review (14)                                                              r21_drc_review.rst
+R22   bench (reset)                                                                r22_short_reset.rst
+R22   whole sign-off      +29.6       0       +10.0            0    22075  73,756  r22_short_reset.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================
