@@ -225,6 +225,17 @@ netlists:
   ``FAIL`` lines of the scan-chain check in its log are that check's
   required failures on its bad inputs. That machine and its build folder
   are gone; the log is not kept.
+* The same command again on a new machine from an empty build folder, with
+  the RTL of commit c62152d: synthesis, every layout stage, the views, the
+  whole sign-off and the project's own checks reran in 76 min (11:25 to
+  12:41 by the machine's clock). SIGNOFF PASS, 29 passed, none failed, the
+  same five not applicable; gate simulation 24 of 24, mutants 2 of 2, the
+  scan shift (16 chains) and the reset check at three edges passed; make
+  exit 0. The 19 figures and doc/layout.png came out equal to the
+  committed ones (git showed no change), so make rebuilds release 1.0 from
+  the committed files.
+* The CI command (``.ci/run``) on a clean clone of commit 5291ca7 with an
+  empty HOME: exit 0 in 19 min 0 s.
 
 .. code-block:: text
 
