@@ -156,6 +156,7 @@ set_propagated_clock [all_clocks]
 
 repair_design
 repair_timing -setup
+hold_endpoints $build/$stage/hold_before.tsv
 repair_timing -hold -hold_margin 12
 
 detailed_placement
@@ -165,6 +166,8 @@ check_placement -verbose
 
 estimate_parasitics -placement
 stage_reports $build/$stage
+hold_endpoints $build/$stage/hold_after.tsv 80
+hold_buffer_classes $build/$stage/hold_classes.rpt
 
 write_db $build/$stage/$design.odb
 write_def $build/$stage/$design.def

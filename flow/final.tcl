@@ -51,6 +51,7 @@ set_propagated_clock [all_clocks]
 # ---- Reports -----------------------------------------------------------------
 
 stage_reports $build/$stage
+hold_endpoints $build/$stage/hold_endpoints.tsv 80
 
 set block  [ord::get_db_block]
 set length 0

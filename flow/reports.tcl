@@ -56,3 +56,68 @@ proc stage_reports {folder} {
   report_tns -min -digits 1 >> $folder/summary.rpt
   report_design_area        >> $folder/summary.rpt
 }
+
+# ---- Hold repair by class -----------------------------------------------------
+
+# Path classes for the hold repair's account: scan hops, port paths, memory
+# paths and functional paths by the unit of their endpoint
+proc unit_of {name} {
+  if {[regexp {^(u_[a-z_]+|g_bank)} $name whole unit]} {
+    return $unit
+  }
+  return other
+}
+
+proc path_class {start end} {
+  set start_inst [expr {[get_property $start is_port] ? "" : [$start instance]}]
+  set end_inst   [expr {[get_property $end is_port] ? "" : [$end instance]}]
+  if {$end_inst ne "" && [get_property $end lib_pin_name] eq "SI"} {
+    return "scan hop"
+  }
+  if {$start_inst eq ""} {
+    return "input port"
+  }
+  if {$end_inst eq ""} {
+    return "output port"
+  }
+  global macro_masters
+  if {[get_property $end_inst ref_name] in $macro_masters || [get_property $start_inst ref_name] in $macro_masters} {
+    return "memory"
+  }
+  return "functional [unit_of [get_full_name $end_inst]]"
+}
+
+# Every fast-corner hold endpoint below a bound, with its class
+proc hold_endpoints {file {bound 40}} {
+  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -slack_max $bound]
+  set out [open $file w]
+  puts $out "endpoint\tstartpoint\tclass\tslack"
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
+    puts $out [format "%s\t%s\t%s\t%.2f" [get_full_name $end] [get_full_name $start] [path_class $start $end] [get_property $path slack]]
+  }
+  close $out
+}
+
+# Hold buffers by the class of the worst fast-corner hold path through each
+proc hold_buffer_classes {file} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set path [find_timing_paths -path_delay min -corner fast -through [get_pins [$inst getName]/A]]
+    if {$path eq ""} {
+      dict incr counts unconstrained
+    } else {
+      dict incr counts [path_class [get_property $path startpoint] [get_property $path endpoint]]
+    }
+  }
+  set out [open $file w]
+  set total 0
+  foreach class [lsort [dict keys $counts]] {
+    puts $out [format "%-28s %6d" $class [dict get $counts $class]]
+    incr total [dict get $counts $class]
+  }
+  puts $out [format "%-28s %6d" total $total]
+  close $out
+}

@@ -41,12 +41,15 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design
 repair_timing -setup
+hold_endpoints $build/$stage/hold_before.tsv
 repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/$stage/congestion_repaired.rpt
 
 estimate_parasitics -global_routing
 stage_reports $build/$stage
+hold_endpoints $build/$stage/hold_after.tsv 80
+hold_buffer_classes $build/$stage/hold_classes.rpt
 
 # ---- Antennas ----------------------------------------------------------------
 
