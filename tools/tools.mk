@@ -49,11 +49,11 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-# ---- Routing -----------------------------------------------------------------
+# ---- Clock tree and routing ---------------------------------------------------
 
-# Procs that the routing stage calls where the layout tool's commands differ
-# from OpenROAD's
-ROUTE_HOOK := tools/layout_hooks.tcl
+# Procs that the clock tree and routing stages call where the layout tool's
+# commands differ from OpenROAD's
+LAYOUT_HOOK := tools/layout_hooks.tcl
 
 # ---- Hand-off views ----------------------------------------------------------
 
