@@ -99,18 +99,18 @@ $(FLOW)/place/$(DESIGN).def $(FLOW)/place/$(DESIGN).v $(FLOW)/place/$(DESIGN).fu
 
 CORNERS := flow/corners.tcl flow/reports.tcl
 
-$(FLOW)/cts/inputs.sha256: $(FLOW)/place/$(DESIGN).odb $(SDC) flow/cts.tcl $(CORNERS) $(SETTINGS) FORCE
+$(FLOW)/cts/inputs.sha256: $(FLOW)/place/$(DESIGN).odb $(SDC) flow/cts.tcl $(LAYOUT_HOOK) $(CORNERS) $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW)/cts/$(DESIGN).odb: $(FLOW)/cts/inputs.sha256
-	$(call layout,$(@D),flow/cts.tcl)
+	LAYOUT_HOOK=$(LAYOUT_HOOK) $(call layout,$(@D),flow/cts.tcl)
 
-$(FLOW)/route/inputs.sha256: $(FLOW)/cts/$(DESIGN).odb $(SDC) flow/route.tcl flow/bus_layers.tcl $(ROUTE_HOOK) \
+$(FLOW)/route/inputs.sha256: $(FLOW)/cts/$(DESIGN).odb $(SDC) flow/route.tcl flow/bus_layers.tcl $(LAYOUT_HOOK) \
   $(CORNERS) $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW)/route/$(DESIGN).odb: $(FLOW)/route/inputs.sha256
-	ROUTE_HOOK=$(ROUTE_HOOK) $(call layout,$(@D),flow/route.tcl)
+	LAYOUT_HOOK=$(LAYOUT_HOOK) $(call layout,$(@D),flow/route.tcl)
 
 $(FLOW)/final/inputs.sha256: $(FLOW)/route/$(DESIGN).odb $(SDC) flow/final.tcl $(CORNERS) $(SETTINGS) FORCE
 	$(stamp)

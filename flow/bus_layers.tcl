@@ -2,11 +2,9 @@
 # bus_layers.tcl: long-haul layer pairs of the bus nets
 # ============================================================================
 
-# The layout tool's commands behind route_net_layers
-if {![info exists ::env(ROUTE_HOOK)]} {
-  error "bus_layers: ROUTE_HOOK names no file that defines route_net_layers"
+if {[info procs route_net_layers] eq ""} {
+  error "bus_layers: no layout hook defines route_net_layers"
 }
-source $::env(ROUTE_HOOK)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -9,6 +9,12 @@ file mkdir $build/$stage
 set_thread_count $threads
 set started [clock seconds]
 
+# The layout tool's commands behind the flow's own procs
+if {![info exists ::env(LAYOUT_HOOK)]} {
+  error "LAYOUT_HOOK names no file of layout procs"
+}
+source $::env(LAYOUT_HOOK)
+
 read_db $build/place/$design.odb
 source flow/corners.tcl
 read_sdc constraints/$design.sdc
@@ -123,11 +129,15 @@ dict for {memory pins} $memories {
       set least $distance
     }
   }
+  set source [[$twin findITerm A] getNet]
+  for {set level 0} {$level < $memory_clock_lead && $source ne $root} {incr level} {
+    set source [[[driver_of $source] findITerm A] getNet]
+  }
   set name   [string map {\\ {} [ _ ] _ . _} [$memory getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_memory_$name]
   set net    [odb::dbNet_create $block clknet_memory_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$twin findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {
     $iterm connect $net
@@ -157,7 +167,9 @@ set_propagated_clock [all_clocks]
 repair_design
 repair_timing -setup
 hold_endpoints $build/$stage/hold_before.tsv
-repair_timing -hold -hold_margin 12
+unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
+repair_hold $hold_margin_cts
+set_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 
 detailed_placement
 check_placement -verbose

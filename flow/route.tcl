@@ -9,6 +9,12 @@ file mkdir $build/$stage
 set_thread_count $threads
 set started [clock seconds]
 
+# The layout tool's commands behind the flow's own procs
+if {![info exists ::env(LAYOUT_HOOK)]} {
+  error "LAYOUT_HOOK names no file of layout procs"
+}
+source $::env(LAYOUT_HOOK)
+
 read_db $build/cts/$design.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -42,7 +48,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 hold_endpoints $build/$stage/hold_before.tsv
-repair_timing -hold -hold_margin 12
+unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
+repair_hold $hold_margin_route
+set_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/$stage/congestion_repaired.rpt
 

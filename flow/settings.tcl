@@ -167,6 +167,28 @@ set layout_dont_use [lsearch -all -inline -not -regexp $dont_use {^(SDF|ICG)}]
 set max_fanout 32
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# Each memory's clock buffer hangs this many tree levels above the leaf
+# buffer of its nearest register, so that the memory is clocked ahead of
+# the registers that write it (doc/flow.rst, section 9)
+set memory_clock_lead 1
+
+# ============================================================================
+# Hold repair
+# ============================================================================
+
+# Margins over the hold uncertainty, in ps, from the flow's estimates against
+# sign-off's slack (doc/flow.rst, section 9)
+set hold_margin_cts   7
+set hold_margin_route 9
+
+# Delay cells, barred by the fractional-drive rule above, serve the hold
+# repair alone
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ============================================================================
 # Routing
 # ============================================================================
 
