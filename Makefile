@@ -99,7 +99,7 @@ $(FLOW)/place/$(DESIGN).def $(FLOW)/place/$(DESIGN).v $(FLOW)/place/$(DESIGN).fu
 
 CORNERS := flow/corners.tcl flow/reports.tcl
 
-$(FLOW)/cts/inputs.sha256: $(FLOW)/place/$(DESIGN).odb $(SDC) flow/cts.tcl $(CORNERS) $(SETTINGS) FORCE
+$(FLOW)/cts/inputs.sha256: $(FLOW)/place/$(DESIGN).odb $(SDC) flow/cts.tcl flow/scan_order.tcl $(CORNERS) $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW)/cts/$(DESIGN).odb: $(FLOW)/cts/inputs.sha256

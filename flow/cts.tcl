@@ -145,6 +145,8 @@ dict for {memory pins} $memories {
 global_connect
 detailed_placement
 
+source flow/scan_order.tcl
+
 # ---- Timing repair -----------------------------------------------------------
 
 # Port budgets count from the mean arrival of the built tree, which the
