@@ -2,14 +2,11 @@
 # scan_order.tcl: scan chains reordered along the clock tree
 # ============================================================================
 
-# Each chain keeps its flops and ports. Its flops are regrouped by clock leaf,
-# the leaves taken in a depth-first walk of the built tree, so that a scan hop
-# seldom joins two leaves and, where it does, joins near ones.
+# A scan hop between two clock leaves is a hold path with no logic on it.
+# Each chain keeps its flops and ports, and its flops are regrouped by leaf.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-set scan_order_key position
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -123,37 +120,23 @@ foreach flop [concat {*}[dict values $old_order]] {
   set flop_location($flop) [midpoint $flop]
 }
 
-# ---- Sort keys ---------------------------------------------------------------
+# ---- Old positions -----------------------------------------------------------
 
 dict for {chain flops} $old_order {
   set index 0
   foreach flop $flops {
-    set sort_key($flop) $index
+    set old_position($flop) $index
     incr index
-  }
-}
-
-if {$scan_order_key eq "arrival"} {
-  estimate_parasitics -placement
-  set_propagated_clock [all_clocks]
-  foreach flop [concat {*}[dict values $old_order]] {
-    with_output_to_variable text {
-      report_arrival -scene fast -digits 3 [sta::db_to_sta_pin [$flop findITerm CLK]]
-    }
-    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text whole early late]} {
-      error "scan_order: no clock arrival at [$flop getName]"
-    }
-    set sort_key($flop) [expr {-($early + $late) / 2}]
   }
 }
 
 # ---- New order ---------------------------------------------------------------
 
-proc mean_key {flops} {
-  global sort_key
+proc mean_position {flops} {
+  global old_position
   set sum 0.0
   foreach flop $flops {
-    set sum [expr {$sum + $sort_key($flop)}]
+    set sum [expr {$sum + $old_position($flop)}]
   }
   expr {$sum / [llength $flops]}
 }
@@ -174,12 +157,12 @@ proc distance {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
-# An item is {key kind object entry exit}: a leaf's own flops enter and
+# An item is {position kind object entry exit}: a leaf's own flops enter and
 # leave at their first and last flop, a subtree at its centroid
 proc path_length {items cursor target} {
   set length 0.0
   foreach item $items {
-    lassign $item key kind object entry exit
+    lassign $item position kind object entry exit
     set length [expr {$length + [distance $cursor $entry]}]
     set cursor $exit
   }
@@ -212,30 +195,26 @@ proc shorten {items cursor target} {
 }
 
 # The flops of a node's own leaf count as one more child. Children are
-# taken by the mean key of their flops, then, where the key is the old
-# position, reordered for a short path from where the chain stands to the
-# next sibling's entry.
+# taken by the mean old position of their flops, then reordered for a short
+# path from where the chain stands to the next sibling's entry.
 proc walk {node cursor target} {
-  global tree_children leaf_flops flops_under flop_location scan_order_key
+  global tree_children leaf_flops flops_under flop_location
   set items {}
   if {[info exists leaf_flops($node)]} {
     set flops $leaf_flops($node)
-    lappend items [list [mean_key $flops] leaf $flops $flop_location([lindex $flops 0]) $flop_location([lindex $flops end])]
+    lappend items [list [mean_position $flops] leaf $flops $flop_location([lindex $flops 0]) $flop_location([lindex $flops end])]
   }
   if {[info exists tree_children($node)]} {
     foreach child $tree_children($node) {
       set middle [centroid $flops_under($child)]
-      lappend items [list [mean_key $flops_under($child)] tree $child $middle $middle]
+      lappend items [list [mean_position $flops_under($child)] tree $child $middle $middle]
     }
   }
-  set items [lsort -real -index 0 $items]
-  if {$scan_order_key eq "position"} {
-    set items [shorten $items $cursor $target]
-  }
+  set items [shorten [lsort -real -index 0 $items] $cursor $target]
 
   set order {}
   for {set index 0} {$index < [llength $items]} {incr index} {
-    lassign [lindex $items $index] key kind object
+    lassign [lindex $items $index] position kind object
     set next [expr {$index + 1 < [llength $items] ? [lindex $items $index+1 3] : $target}]
     if {$kind eq "leaf"} {
       lappend order {*}$object
@@ -275,19 +254,21 @@ dict for {chain flops} $old_order {
 proc chain_figures {chain flops} {
   global block clock_leaf flop_location dbu
   set changes 0
-  set length  0
-  set last    [midpoint [$block findBTerm scan_in\[$chain\]]]
-  set previous ""
-  foreach flop [concat $flops [$block findBTerm scan_out\[$chain\]]] {
-    set here [expr {[info exists flop_location($flop)] ? $flop_location($flop) : [midpoint $flop]}]
-    incr length [expr {abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])}]
-    if {$previous ne "" && [info exists clock_leaf($flop)] && $clock_leaf($flop) ne $clock_leaf($previous)} {
+  foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+    if {$clock_leaf($flop) ne $clock_leaf($previous)} {
       incr changes
     }
-    set last     $here
-    set previous $flop
   }
-  list $changes [expr {double($length) / $dbu}]
+
+  # From port to port
+  set length 0.0
+  set last   [midpoint [$block findBTerm scan_in\[$chain\]]]
+  foreach flop $flops {
+    set length [expr {$length + [distance $last $flop_location($flop)]}]
+    set last   $flop_location($flop)
+  }
+  set length [expr {$length + [distance $last [midpoint [$block findBTerm scan_out\[$chain\]]]]}]
+  list $changes [expr {$length / $dbu}]
 }
 
 # ---- Restitch ----------------------------------------------------------------
