@@ -111,6 +111,8 @@ def main():
         net = f"scan_in[{chain}]"
         length = 0
         inversions = 0
+        changes = 0
+        clock = None
         end = "none"
         while True:
             found = next_stage(net, instances, loads, outputs)
@@ -130,14 +132,20 @@ def main():
                 break
             chained.add(name)
             length += 1
-            net = instances[name][1].get("QN") or instances[name][1].get("Q")
+
+            # A clock leaf drives one net, so a new clock net is a new leaf
+            pins = instances[name][1]
+            if clock is not None and pins.get("CLK") != clock:
+                changes += 1
+            clock = pins.get("CLK")
+            net = pins.get("QN") or pins.get("Q")
         if end != f"scan_out[{chain}]" and end in outputs:
             faults.append(f"chain {chain}: ends at {end}")
 
         # Inverters between flops must pair up, so that the data inverts at flops alone
         if inversions % 2:
             faults.append(f"chain {chain}: {inversions} inverters between its flops")
-        chains.append((chain, length, inversions, end))
+        chains.append((chain, length, inversions, changes, end))
 
     # Every scan flop in exactly one chain, and as many as the DEF places
     unchained = flops - chained
@@ -148,22 +156,23 @@ def main():
         faults.append(f"the DEF places {placed} scan flops, the netlist has {len(flops)}")
 
     with open(f"{options.folder}/chains.txt", "w") as table:
-        table.write(f"{'Chain':<7}{'Flops':>7}{'Inverters':>11}  End\n")
-        for chain, length, inversions, end in chains:
-            table.write(f"{chain:<7}{length:>7}{inversions:>11}  {end}\n")
+        table.write(f"{'Chain':<7}{'Flops':>7}{'Inverters':>11}{'Leaf changes':>14}  End\n")
+        for chain, length, inversions, changes, end in chains:
+            table.write(f"{chain:<7}{length:>7}{inversions:>11}{changes:>14}  {end}\n")
         table.write(f"\nScan flops: {len(flops)} in the netlist, {placed} in the DEF, {len(chained)} chained\n")
         for fault in faults:
             table.write(f"FAIL  {fault}\n")
 
     with open(f"{options.folder}/lengths.f", "w") as arguments:
-        for chain, length, _, _ in chains:
+        for chain, length, *_ in chains:
             arguments.write(f"+length_{chain}={length}\n")
 
     for fault in faults:
         print(f"FAIL  {fault}")
-    lengths = [length for _, length, _, _ in chains]
+    lengths = [length for _, length, *_ in chains]
     print(f"scan_chains: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
-          f"{len(chained)} of {len(flops)} scan flops chained, {placed} in the DEF")
+          f"{len(chained)} of {len(flops)} scan flops chained, {placed} in the DEF, "
+          f"{sum(changes for _, _, _, changes, _ in chains)} hops between clock leaves")
     return 1 if faults else 0
 
 
