@@ -176,6 +176,48 @@ ports with the others.
 ``scan_en`` reaches every scan flop and the test enable of every clock gate
 (15,901 pins). Placement limits fan-out to 32, which gives it a buffer tree.
 
+A hop from QN to SI has no logic on it, so a hop that joins flops of two
+clock leaves (the clock buffer or clock gate that drives a flop's clock
+net) is a hold path across the skew between them. Once the clock tree is
+built and the memories are clocked from it, and before timing repair, each
+chain is therefore reordered among its own flops and between its own
+ports. The flops of one leaf follow each other in their stitched order, and
+the leaves follow a depth-first walk of the tree from ``clk``, so that
+consecutive leaves share the nearest common parent. Siblings are first
+ordered by the mean stitched position of their flops and then moved
+wherever that shortens the path from the chain's last flop to the next
+sibling, which keeps both ends of the chain near its ports. Buffers and
+inverters that placement's repair had put on the old hops are removed once
+they have no load. The scan check counts the hops between clock leaves of
+each chain in the final netlist.
+
+The table compares the chains stitched by position, from run R17, with the
+reordered chains, from ``make final`` on 4 threads at commit 27a2cd4. The
+scan wire is the sum of the Manhattan hops from port to port on the placed
+positions.
+
+====================================  ============  ============
+Figure                                Stitched      Reordered
+====================================  ============  ============
+Hops between clock leaves             9,624         1,646
+Scan wire, estimated                  33.4 mm       65.8 mm
+Hold buffers, clock tree stage        4,111         1,685
+Hold buffers on scan hops, tree       3,223         72
+Hold buffers, routing stage           2,178         919
+Worst setup slack, SS, final          +23.4 ps      +29.7 ps
+Worst hold slack, FF, final           +10.1 ps      +12.5 ps
+Design area, final                    22,075 um2    21,765 um2
+Signal wire, final                    752,953 um    782,379 um
+====================================  ============  ============
+
+The scan wire doubles mostly within leaves, whose flops spread over about
+8 by 6 um and are visited up and back down in their stitched order. A
+second order, which visited siblings in descending clock arrival so that
+shift data passes from later to earlier clocked flops, left 74 hold
+buffers on scan hops at the tree stage against 72, because little skew
+remains between neighbouring leaves, and needed 76.6 mm of scan wire. The
+order by position is kept.
+
 7. Placement
 ============
 
