@@ -99,7 +99,8 @@ $(FLOW)/place/$(DESIGN).def $(FLOW)/place/$(DESIGN).v $(FLOW)/place/$(DESIGN).fu
 
 CORNERS := flow/corners.tcl flow/reports.tcl
 
-$(FLOW)/cts/inputs.sha256: $(FLOW)/place/$(DESIGN).odb $(SDC) flow/cts.tcl $(LAYOUT_HOOK) $(CORNERS) $(SETTINGS) FORCE
+$(FLOW)/cts/inputs.sha256: $(FLOW)/place/$(DESIGN).odb $(SDC) flow/cts.tcl flow/scan_order.tcl $(LAYOUT_HOOK) $(CORNERS) \
+  $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW)/cts/$(DESIGN).odb: $(FLOW)/cts/inputs.sha256
