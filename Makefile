@@ -476,13 +476,13 @@ sim-checks: scan-check reset-check
 # Physical checks
 # ============================================================================
 
-.PHONY: clock-check vt-check bus-check
+.PHONY: clock-check vt-check bus-check bus-predict
 
 PHYS := build/checks/phys
 
 # The checks read the final views as they stand and never rebuild them, so
 # that they can run beside a layout run. A missing view fails the check.
-clock-check vt-check bus-check: THREADS = 6
+clock-check vt-check bus-check bus-predict: THREADS = 6
 
 ROUTED = CHECK_DATABASE=$(FLOW)/final/$(DESIGN).odb CHECK_PARASITICS=$(FLOW)/final/$(DESIGN).spef
 
@@ -537,6 +537,17 @@ bus-check:
 	$(ROUTED) CHECK_PLAN=doc/bus_plan.rst CHECK_REPORT=$(PHYS)/bus/buses.rpt \
 	  $(call layout,$(PHYS)/bus,scripts/check_buses.tcl) || (cat $(PHYS)/bus/buses.rpt; exit 1)
 	cat $(PHYS)/bus/buses.rpt
+
+# ---- Bus slack foretold ------------------------------------------------------
+
+# The routed slack of each bus, foretold from the clock tree database, and
+# set against the bus check's last report where there is one
+bus-predict:
+	mkdir -p $(PHYS)/bus_predict
+	PREDICT_DATABASE=$(FLOW)/cts/$(DESIGN).odb PREDICT_ROUTED=$(PHYS)/bus/buses.rpt \
+	  PREDICT_REPORT=$(PHYS)/bus_predict/predict.rpt ROUTE_HOOK=$(ROUTE_HOOK) \
+	  $(call layout,$(PHYS)/bus_predict,scripts/bus_predict.tcl)
+	cat $(PHYS)/bus_predict/predict.rpt
 
 # ============================================================================
 # Sign-off
