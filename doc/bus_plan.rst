@@ -150,35 +150,162 @@ global routing (section 7).
 The budget of a bus path is the cycle less the setup uncertainty, 1,176
 minus 35 ps, or 1,141 ps. The transport delay below is that of the
 longest bit on its pair, from a BUFx6f at the source to the farthest
-pin. The placed slack is the worst setup slack at SS of the bus's paths
-on the clock tree database, whose wires are estimated with the average
-wire above, so it holds the logic of each path as it stands.
+pin.
 
-===========  =========  ==========  ===========  ===========  ===========
-Bus          Pair       Transport   Of budget    Placed       Planned
-===========  =========  ==========  ===========  ===========  ===========
-Lookup       M6 M7      54 ps       4.7 %        +629.3 ps    +505 ps
-Result       M6 M7      82 ps       7.2 %        +491.4 ps    +370 ps
-Completion   M6 M7      65 ps       5.7 %        +154.8 ps    +30 ps
-Miss         M6 M7      61 ps       5.4 %        +59.0 ps     +0 ps
-Fill         M6 M7      70 ps       6.1 %        +349.4 ps    +225 ps
-Release      M4 M5      36 ps       3.1 %        +293.8 ps    +170 ps
-Descriptor   M6 M7      53 ps       4.6 %        +86.7 ps     +0 ps
-===========  =========  ==========  ===========  ===========  ===========
+===========  =========  ==========  ===========
+Bus          Pair       Transport   Of budget
+===========  =========  ==========  ===========
+Lookup       M6 M7      54 ps       4.7 %
+Result       M6 M7      82 ps       7.2 %
+Completion   M6 M7      65 ps       5.7 %
+Miss         M6 M7      61 ps       5.4 %
+Fill         M6 M7      70 ps       6.1 %
+Release      M4 M5      36 ps       3.1 %
+Descriptor   M6 M7      53 ps       4.6 %
+===========  =========  ==========  ===========
 
-The planned slack is the placed slack less 120 ps, rounded down to 5 ps,
-and never below zero. The allowance covers what routing does to a bus
-path after the tree stage: hold buffers, vias, detours, resizing and the
-routed clock. Hold buffers weigh most, because the hold repair can put
-them on a source net ahead of its branches, where every path of the bus
-goes through them. The allowance was first 70 ps, from the bus paths of
-the four layouts of sections 7 and 8, which lost up to 67 ps between the
-tree stage and the final stage. The layout of R17 then left the fill bus
-at +243.0 ps against a floor of +275 ps, a loss of 106 ps from its placed
-slack, so the allowance is now 120 ps. It is calibrated on the layouts of
-this floorplan, not derived independently. The miss and descriptor buses
-have less placed slack than the allowance, so their floor is zero, as
-sign-off requires.
+5.1 Placed slack
+----------------
+
+The placed slack is the worst setup slack at SS of the bus's paths on the
+clock tree database, whose wires are estimated along Steiner trees with
+the average wire of section 4 (32.3 ohm/um and 0.173 fF/um). It holds the
+logic of each path as it stands. Routing then changes the bus wires in
+the ways that the terms below follow, each of them worked out before
+detailed routing by ``make bus-predict`` (``scripts/bus_predict.tcl``).
+The script reads the clock tree database, finds the buses as the bus
+check does and keeps the ten worst placed paths of each bus, one for
+each endpoint. A stage of a path is a driver and its wire up to the next
+pin. The bus stages run from the source register through repeaters to
+the first gate, register or port, and a bus stage is long-haul when its
+net spans the haul length of section 3.
+
+5.2 Terms
+---------
+
+Each term is a change of slack, negative where routing costs time.
+
+Repeaters
+  The routing stage takes out the in-line repeaters of placement
+  (section 7) and repairs the wires that this leaves over their slew and
+  load limits. The script does both on the average wire, where the tree
+  stage left no other net to repair. The term is the bus slack after the
+  repair less the placed slack.
+
+Layers
+  Every long-haul bus stage of a kept path is timed again with the RC of
+  its pair in place of the average wire, horizontal runs on the pair's
+  horizontal layer and vertical runs on the other. The values are those
+  of section 3, which ``setRC.tcl`` puts on the technology. The
+  extraction of the final stage takes the same resistance from its rules
+  (11.9 ohm/um on M6, 12.5 ohm/um on M7), while its capacitance depends on
+  the neighbours: for an M6 wire between M5 and M7 the rules give about
+  0.15 fF/um with no neighbour and 0.25 fF/um with a neighbour at the
+  least spacing on each side. The pairs' values lie between. The pair
+  takes out two thirds of the wire resistance and leaves the capacitance
+  nearly as estimated, so the gain is small where the driver's resistance
+  rules the stage.
+
+Detour
+  A global route with the bus pairs, as the routing stage runs it, gives
+  the routed length of every long-haul net of the bus. A global route
+  counts one gcell (0.57 um) more for each wire, so one is taken off for
+  each load. The detour is the routed length over the length that
+  placement estimated, since the estimate already follows a Steiner tree.
+  The stages are timed once more with the pair's resistance and
+  capacitance scaled by it.
+
+Vias
+  The global route also counts the vias of each net. A path from the
+  driver to one load passes two stacks, so each net counts twice its vias
+  over its pins, at the mean resistance of V1 to V6 (13.9 ohm; V1 to V4,
+  15.9 ohm, for the release pair). That resistance is spread along the
+  wire and the stages are timed once more.
+
+Hold
+  The routing stage pads hold with a margin of 12 ps on the global routes.
+  Where a bus stage's net reaches an end with less hold slack than that,
+  the padding can sit ahead of the branches and delay the setup path by
+  the shortfall, scaled from FF to SS by the hold path's own delays. The
+  script reads the margin and the gcell adjustment from
+  ``flow/route.tcl``, so that a change there is followed.
+
+The terms of a path add to its predicted slack. The worst prediction
+over the kept paths is that of the bus, and its path gives the terms in
+the table below.
+
+5.3 Tolerance
+-------------
+
+The terms leave out four things, which the tolerance of 40 ps covers:
+the routed clock tree, the resizing by the repairs on global routes, wires
+past the first gate, which take no pair, and the neighbours' share of the
+extracted capacitance. On the layout of R17 the routed tree changed the
+slack of the worst bus paths through their launch and capture clocks by
+up to 7.5 ps. The repairs resized the fan-out buffers of the worst miss
+path (a BUFx5 in RVT to a BUFx3 in LVT, and two more), which cost its
+stages from the source to the first gate 35 ps. The worst fill path runs through an OR2 whose output net is long
+but is no bus wire, and its load grew from 15.1 to 19.2 fF. The
+tolerance is the one figure of this section that is fitted to a layout:
+the largest shortfall of the routed slack below the prediction on R17 was
+31.1 ps on the fill bus, and 40 ps leaves 9 ps above it.
+
+The planned slack is the predicted slack less the tolerance, rounded down
+to 5 ps, and never below zero, as sign-off requires. The script prints it
+beside the prediction.
+
+5.4 Prediction and routed slack
+-------------------------------
+
+The table below gives the terms for the layout of run R17, from its clock
+tree database (``make bus-predict``, 4 threads). The routed slack is that
+of ``make bus-check`` on the final database of the same run. Error is
+the routed slack less the predicted one.
+
+===========  ========  =========  ======  ======  =====  =====  =========  ========  ======  ========
+Bus          Placed    Repeaters  Layers  Detour  Vias   Hold   Predicted  Routed    Error   Planned
+===========  ========  =========  ======  ======  =====  =====  =========  ========  ======  ========
+Lookup       +609.6    +10.3      +4.1    -11.5   -0.2   0.0    +612.3     +636.5    +24.2   +570 ps
+Result       +479.3    +110.3     +6.9    -6.1    0.0    0.0    +590.3     +582.6    -7.7    +550 ps
+Completion   +95.4     +32.0      +6.0    -13.8   -0.1   0.0    +119.5     +123.6    +4.1    +75 ps
+Miss         +81.3     -29.1      +3.8    -14.5   -0.1   0.0    +41.4      +33.2     -8.2    +0 ps
+Fill         +274.1    0.0        0.0     0.0     0.0    0.0    +274.1     +243.0    -31.1   +230 ps
+Release      +280.3    -3.0       -0.6    +0.8    0.0    0.0    +277.5     +285.4    +7.9    +235 ps
+Descriptor   +57.2     0.0        0.0     0.0     0.0    0.0    +57.3      +51.7     -5.6    +15 ps
+===========  ========  =========  ======  ======  =====  =====  =========  ========  ======  ========
+
+All figures are in ps. The result bus gains most, because its worst path
+lost two inverters in line, which the pair no longer needs. The miss bus
+loses 29.1 ps to the repeaters, because taking them out left source
+registers driving long wires with up to 24 loads, which the repair
+buffers again. The worst fill and descriptor paths have no long-haul bus
+stage: their bus stages are short, and the long wires lie past the first
+gate, so no term applies. No bus net on the kept paths reaches a hold end
+below the margin, and the least hold slack there is +15.4 ps on the
+completion bus. Vias cost under 1 ps on every bus, because the resistance
+of a stack is small against that of the drivers.
+
+The global routes of the long-haul nets give the detours below. The
+global route's lengths of these nets were within 1 to 5 % of their
+detailed routes on the final database of R17.
+
+===========  =====  ==========  ==========  ==========  =========  ==========
+Bus          Nets   Span        Estimated   Routed      Detour     Vias a net
+===========  =====  ==========  ==========  ==========  =========  ==========
+Lookup       124    4,288 um    4,046 um    4,497 um    1.112      11.6
+Result       191    12,899 um   12,281 um   13,446 um   1.095      11.3
+Completion   417    16,569 um   18,457 um   21,646 um   1.173      11.6
+Miss         417    16,569 um   18,457 um   21,646 um   1.173      11.6
+Fill         68     2,710 um    2,583 um    2,937 um    1.137      12.8
+Release      33     789 um      837 um      821 um      0.981      6.2
+Descriptor   121    4,404 um    5,042 um    5,907 um    1.172      10.8
+===========  =====  ==========  ==========  ==========  =========  ==========
+
+The placed slack of the former version of this table (for instance
++349.4 ps on the fill bus) was not that of R17's clock tree database, on
+which the fill bus has +274.1 ps. The fill bus thus lost 31.1 ps in
+routing on R17, not 106 ps, and the round allowance of 120 ps that
+followed from that loss is replaced by the terms above.
 
 No bus needs a station. The longest transport, 82 ps on the result bus,
 is 7.2 % of the budget, and every bus path meets the cycle with its logic
@@ -193,13 +320,13 @@ database to.
 ===========  =====  ========  ======  ========  =========  ===========
 Bus          Width  Stations  Layers  Spacing   Repeaters  Slack at SS
 ===========  =====  ========  ======  ========  =========  ===========
-Lookup       156    0         M6 M7   187 um    0          +505 ps
-Result       124    0         M6 M7   187 um    0          +370 ps
-Completion   264    0         M6 M7   187 um    0          +30 ps
+Lookup       156    0         M6 M7   187 um    0          +570 ps
+Result       124    0         M6 M7   187 um    0          +550 ps
+Completion   264    0         M6 M7   187 um    0          +75 ps
 Miss         192    0         M6 M7   187 um    0          +0 ps
-Fill         276    0         M6 M7   187 um    0          +225 ps
-Release      292    0         M4 M5   139 um    0          +170 ps
-Descriptor   254    0         M6 M7   187 um    0          +0 ps
+Fill         276    0         M6 M7   187 um    0          +230 ps
+Release      292    0         M4 M5   139 um    0          +235 ps
+Descriptor   254    0         M6 M7   187 um    0          +15 ps
 ===========  =====  ========  ======  ========  =========  ===========
 
 Width is the number of source register bits that reach the destination.
