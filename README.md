@@ -97,8 +97,9 @@ Open, and stated wherever the figures are given:
   without cell delays.
 * 3 mutants survive the draw, and 4 the review draw at seed 2;
   runs/r08_mutants.rst, sections 5 and 6, gives each with its reason.
-* The bus plan's slack floors rest on a routing allowance calibrated on
-  the layouts of this floorplan (doc/bus_plan.rst, section 5).
+* The bus plan's slack floors follow from a prediction of each bus's
+  routed slack, but its tolerance of 40 ps is fitted to the layout of R17
+  alone (doc/bus_plan.rst, section 5).
 
 ## Use
 
@@ -119,6 +120,7 @@ folder. Every view is rebuilt from the committed files by `make views`.
 | `make handoff-check liberty-check port-budgets` | The hand-off constraints in a bare timing session, the timing views against the port budgets, and the time left inside the block per interface |
 | `make signoff` | Every level from a clean checkout to GDS and the views, then the whole sign-off (figures to runs/signoff.csv) and the project's own checks |
 | `make release` | The whole sign-off with the release bars, against runs/signoff.csv |
+| `make bus-predict` | Each bus's routed slack foretold from the clock tree database, term by term, beside the bus check's last report |
 | `make model` | The protocol model checks (needs the `rumur` package; not in CI) |
 
 ## Documents
