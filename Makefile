@@ -546,7 +546,7 @@ bus-check:
 bus-predict:
 	mkdir -p $(PHYS)/bus_predict
 	PREDICT_DATABASE=$(FLOW)/cts/$(DESIGN).odb PREDICT_ROUTED=$(PHYS)/bus/buses.rpt \
-	  PREDICT_REPORT=$(PHYS)/bus_predict/predict.rpt ROUTE_HOOK=$(ROUTE_HOOK) \
+	  PREDICT_REPORT=$(PHYS)/bus_predict/predict.rpt LAYOUT_HOOK=$(LAYOUT_HOOK) \
 	  $(call layout,$(PHYS)/bus_predict,scripts/bus_predict.tcl)
 	cat $(PHYS)/bus_predict/predict.rpt
 

@@ -223,12 +223,12 @@ Vias
   wire and the stages are timed once more.
 
 Hold
-  The routing stage pads hold with a margin of 12 ps on the global routes.
+  The routing stage pads hold to a margin of 9 ps on the global routes.
   Where a bus stage's net reaches an end with less hold slack than that,
   the padding can sit ahead of the branches and delay the setup path by
   the shortfall, scaled from FF to SS by the hold path's own delays. The
-  script reads the margin and the gcell adjustment from
-  ``flow/route.tcl``, so that a change there is followed.
+  script reads the margin from ``flow/settings.tcl`` and the gcell
+  adjustment from ``flow/route.tcl``, so that a change there is followed.
 
 The terms of a path add to its predicted slack. The worst prediction
 over the kept paths is that of the bus, and its path gives the terms in
@@ -237,7 +237,7 @@ the table below.
 5.3 Tolerance
 -------------
 
-The terms leave out four things, which the tolerance of 40 ps covers:
+The terms leave out four things, which the tolerance of 50 ps covers:
 the routed clock tree, the resizing by the repairs on global routes, wires
 past the first gate, which take no pair, and the neighbours' share of the
 extracted capacitance. On the layout of R17 the routed tree changed the
@@ -246,9 +246,10 @@ up to 7.5 ps. The repairs resized the fan-out buffers of the worst miss
 path (a BUFx5 in RVT to a BUFx3 in LVT, and two more), which cost its
 stages from the source to the first gate 35 ps. The worst fill path runs through an OR2 whose output net is long
 but is no bus wire, and its load grew from 15.1 to 19.2 fF. The
-tolerance is the one figure of this section that is fitted to a layout:
-the largest shortfall of the routed slack below the prediction on R17 was
-31.1 ps on the fill bus, and 40 ps leaves 9 ps above it.
+tolerance is the one figure of this section that is fitted to layouts.
+The largest shortfall of the routed slack below the prediction was
+31.1 ps on the fill bus in R17 and 43.5 ps on the result bus in R23, and
+50 ps leaves 6.5 ps above the larger.
 
 The planned slack is the predicted slack less the tolerance, rounded down
 to 5 ps, and never below zero, as sign-off requires. The script prints it
@@ -257,10 +258,11 @@ beside the prediction.
 5.4 Prediction and routed slack
 -------------------------------
 
-The table below gives the terms for the layout of run R17, from its clock
-tree database (``make bus-predict``, 4 threads). The routed slack is that
-of ``make bus-check`` on the final database of the same run. Error is
-the routed slack less the predicted one.
+The first table below gives the terms for the layout of run R17, from its
+clock tree database (``make bus-predict``, 4 threads). The routed slack is
+that of ``make bus-check`` on the final database of the same run. Error
+is the routed slack less the predicted one, and the planned slack is that
+of the tolerance of 40 ps then in use.
 
 ===========  ========  =========  ======  ======  =====  =====  =========  ========  ======  ========
 Bus          Placed    Repeaters  Layers  Detour  Vias   Hold   Predicted  Routed    Error   Planned
@@ -274,7 +276,30 @@ Release      +280.3    -3.0       -0.6    +0.8    0.0    0.0    +277.5     +285.
 Descriptor   +57.2     0.0        0.0     0.0     0.0    0.0    +57.3      +51.7     -5.6    +15 ps
 ===========  ========  =========  ======  ======  =====  =====  =========  ========  ======  ========
 
-All figures are in ps. The result bus gains most, because its worst path
+The second table gives the same for the layout of run R23, whose clock
+tree stage reorders the scan chains, clocks the memories ahead of their
+registers and repairs hold to the margins of ``doc/flow.rst``, section 9
+(``make bus-predict`` on 6 threads). Its planned slack, with the
+tolerance of 50 ps, is the plan of section 6.
+
+===========  ========  =========  ======  ======  =====  =====  =========  ========  ======  ========
+Bus          Placed    Repeaters  Layers  Detour  Vias   Hold   Predicted  Routed    Error   Planned
+===========  ========  =========  ======  ======  =====  =====  =========  ========  ======  ========
+Lookup       +562.4    +12.2      +9.9    -15.4   -0.2   0.0    +568.9     +565.5    -3.4    +515 ps
+Result       +471.7    +118.8     +6.9    -5.9    0.0    0.0    +591.5     +548.0    -43.5   +540 ps
+Completion   +125.6    +19.4      +5.8    -10.9   -0.1   0.0    +139.8     +119.8    -20.0   +85 ps
+Miss         +51.6     -20.6      +1.6    -9.1    0.0    0.0    +23.5      +33.7     +10.2   +0 ps
+Fill         +307.7    +2.1       +3.0    -3.5    -0.2   0.0    +309.1     +269.8    -39.3   +255 ps
+Release      +219.3    -9.4       +0.1    +3.9    -0.1   0.0    +213.8     +226.8    +13.0   +160 ps
+Descriptor   +75.5     0.0        0.0     0.0     0.0    0.0    +75.5      +66.8     -8.7    +25 ps
+===========  ========  =========  ======  ======  =====  =====  =========  ========  ======  ========
+
+In R23 the result bus fell 43.5 ps short of its prediction, the most of
+any bus in either layout, and the fill bus 39.3 ps. Neither shortfall is
+traced to a term yet. The least hold slack on the kept paths' bus nets is
++13.7 ps (descriptor), above the margin, so the hold term is zero.
+
+All figures are in ps. In R17 the result bus gains most, because its worst path
 lost two inverters in line, which the pair no longer needs. The miss bus
 loses 29.1 ps to the repeaters, because taking them out left source
 registers driving long wires with up to 24 loads, which the repair
@@ -320,13 +345,13 @@ database to.
 ===========  =====  ========  ======  ========  =========  ===========
 Bus          Width  Stations  Layers  Spacing   Repeaters  Slack at SS
 ===========  =====  ========  ======  ========  =========  ===========
-Lookup       156    0         M6 M7   187 um    0          +570 ps
-Result       124    0         M6 M7   187 um    0          +550 ps
-Completion   264    0         M6 M7   187 um    0          +75 ps
+Lookup       156    0         M6 M7   187 um    0          +515 ps
+Result       124    0         M6 M7   187 um    0          +540 ps
+Completion   264    0         M6 M7   187 um    0          +85 ps
 Miss         192    0         M6 M7   187 um    0          +0 ps
-Fill         276    0         M6 M7   187 um    0          +230 ps
-Release      292    0         M4 M5   139 um    0          +235 ps
-Descriptor   254    0         M6 M7   187 um    0          +15 ps
+Fill         276    0         M6 M7   187 um    0          +255 ps
+Release      292    0         M4 M5   139 um    0          +160 ps
+Descriptor   254    0         M6 M7   187 um    0          +25 ps
 ===========  =====  ========  ======  ========  =========  ===========
 
 Width is the number of source register bits that reach the destination.

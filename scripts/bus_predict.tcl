@@ -10,7 +10,7 @@ set path_count 10
 
 # Floors lie this far under the prediction, in ps, for what the terms leave
 # out (bus_plan.rst, section 5)
-set tolerance 40.0
+set tolerance 50.0
 
 # The routing stage's own settings, so that a change there is followed
 proc route_setting {pattern} {
@@ -23,7 +23,7 @@ proc route_setting {pattern} {
   return $value
 }
 set layer_adjustment [route_setting {^set_global_routing_layer_adjustment \S+ (\S+)}]
-set hold_margin      [route_setting {repair_timing -hold .*-hold_margin (\S+)}]
+set hold_margin      $hold_margin_route
 
 set report [open $::env(PREDICT_REPORT) w]
 fconfigure $report -buffering line
@@ -161,6 +161,7 @@ foreach {bus source_pattern destination pair} $buses {
 # slew or load limits, the routing stage's repair buffers it again, and so
 # does the repair here, on the average wire: the tree stage repaired every
 # other net on that same estimate, so this one finds only these.
+source $::env(LAYOUT_HOOK)
 source flow/bus_layers.tcl
 estimate_parasitics -placement
 repair_design
