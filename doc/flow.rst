@@ -192,9 +192,11 @@ they have no load. The scan check counts the hops between clock leaves of
 each chain in the final netlist.
 
 The table compares the chains stitched by position, from run R17, with the
-reordered chains, from ``make final`` on 4 threads at commit 27a2cd4. The
-scan wire is the sum of the Manhattan hops from port to port on the placed
-positions.
+reordered chains alone, from ``make final`` on 4 threads at commit 27a2cd4
+with release 1.0's hold repair (run R23a, runs/r23_hold.rst). The scan
+wire is the sum of the Manhattan hops from port to port on the placed
+positions, and the hold buffers on scan hops are the flow's class count
+of section 9.
 
 ====================================  ============  ============
 Figure                                Stitched      Reordered
@@ -202,7 +204,7 @@ Figure                                Stitched      Reordered
 Hops between clock leaves             9,624         1,646
 Scan wire, estimated                  33.4 mm       65.8 mm
 Hold buffers, clock tree stage        4,111         1,685
-Hold buffers on scan hops, tree       3,223         72
+Hold buffers on scan hops, tree       2,557         88
 Hold buffers, routing stage           2,178         919
 Worst setup slack, SS, final          +23.4 ps      +29.7 ps
 Worst hold slack, FF, final           +10.1 ps      +12.5 ps
@@ -213,8 +215,8 @@ Signal wire, final                    752,953 um    782,379 um
 The scan wire doubles mostly within leaves, whose flops spread over about
 8 by 6 um and are visited up and back down in their stitched order. A
 second order, which visited siblings in descending clock arrival so that
-shift data passes from later to earlier clocked flops, left 74 hold
-buffers on scan hops at the tree stage against 72, because little skew
+shift data passes from later to earlier clocked flops, saved 20 hold
+buffers at the tree stage, because little skew
 remains between neighbouring leaves, and needed 76.6 mm of scan wire. The
 order by position is kept.
 
@@ -334,11 +336,12 @@ from BUFx12f, BUFx6f and BUFx4f with a skew limit of 40 ps.
 The 28 clock pins of the 19 memories leave the clock net while the tree is
 built, because the tree builder would give them a tree of their own,
 clocked well before the registers. Afterwards each memory gets a leaf
-buffer of its own, fed from the same net as the leaf buffer that serves the
-nearest register on the ungated tree and placed half a channel (7 um) from
-the memory's clock pin, toward the channel.
-The memory is then clocked with the registers, and no register's leaf net
-carries its pin and wire. A first version that hung the pins on those leaf
+buffer of its own, placed half a channel (7 um) from the memory's clock
+pin, toward the channel. It is fed from the net one level above the leaf
+buffer that serves the nearest register on the ungated tree
+(``memory_clock_lead`` in ``flow/settings.tcl``), so that the memory is
+clocked a little ahead of the registers that write it, and no register's
+leaf net carries its pin and wire. A first version that hung the pins on those leaf
 nets made the registers on them up to 50 ps late and the register skew
 61 ps. The memory's buffer is a BUFx12f, because a memory's clock pins load
 it with about 50 fF. A copy of the neighbouring leaf buffer, which was a
@@ -348,25 +351,104 @@ over every sink reached 80.2 ps. At the clock pin itself, beside the
 memory's own supply, the buffer of metadata macro 0 showed the block's
 worst static drop, 3.10 % of VDD in run R16.
 
+The lead pays for the memories' hold. Their views ask 50 ps of hold on
+every input at every corner, against a register's clock-to-output of
+about 20 ps at FF, so with the memories clocked with the registers every
+write, address and enable pin needed about 40 ps of delay cells. Fed from
+the net one level up, the memory pins are clocked 15.6 ps before the mean
+register at SS and 5.7 ps at FF in run R23, and the hold buffers on memory
+paths fell from 1,166 to 382 at the tree stage (runs R23b and R23c,
+runs/r23_hold.rst). The lead costs the memory inputs setup slack at SS,
+where the metadata macros' write data had the least, +72.8 ps in R17. The
+skew over every sink, memories included, is 54.6 ps at SS and 35.9 ps at
+FF in R23, against the limit of 80 ps.
+
 The constraints are then read again with ``::clock_tree_built`` set, so
 that port budgets count from the mean clock arrival, after the wires are
-estimated. Setup and hold are repaired at both corners, hold to a margin of
-12 ps, and the cells are legalized. ``flow/corners.tcl`` loads SS and FF
+estimated. The scan chains are reordered (section 6), setup and hold are
+repaired at both corners, hold to the margin of the tree stage below, and
+the cells are legalized. ``flow/corners.tcl`` loads SS and FF
 views, with the memories' typical views in both. The kit has a second, newer
 FF view of the RVT simple cells, which sign-off does not read, so the flow
 reads the older one.
 
+Hold is repaired to a margin over the 8 ps hold uncertainty and the
+derates: 7 ps at the tree stage, on placement's wire estimate, and 9 ps at
+the routing stage, on the global routes. Each margin is the worst
+difference between that stage's estimate and sign-off's slack, taken over
+the ends that the repair sets, plus 2 ps for the change from one layout to
+the next. The ends that the repair sets are those whose estimated slack
+lies within 6 ps above the margin in use. The differences were measured
+on the final netlist of R17 (release 1.0), each end's fast-corner hold
+slack taken three ways in the flow and once in sign-off
+(``scripts/hold_estimate.tcl`` and ``scripts/hold_correlation.py``, run
+R23 in runs/r23_hold.rst). A positive difference means that the flow
+reads more slack than sign-off.
+
+=========================  ==================  ===============  ===============
+Flow estimate, R17         Parasitics          Ends set, worst  All ends, worst
+=========================  ==================  ===============  ===============
+Tree stage                 Placement estimate  +4.5 ps          +13.8 ps
+Routing stage              Global routes       +7.1 ps          +18.3 ps
+Final stage                Extracted           +3.3 ps          +4.7 ps
+=========================  ==================  ===============  ===============
+
+The final stage repairs nothing, and its row takes the ends from 10 to
+16 ps, the least slack it reads. All ends are the 13,708 ends below 30 ps
+in sign-off, and the mean
+difference over them is under 0.5 ps for every estimate. The largest
+differences fall on long write-data wires into the results memories,
+where both estimates give the wire more delay than extraction does, and
+these ends had 25 ps or more in sign-off. The margins are thus 4.5 plus 2,
+rounded up to 7 ps, and 7.1 plus 2, rounded up to 9 ps. The final stage
+and sign-off extract with the same rules and via resistances, and their
+small difference comes from the timer. On R23 the ends set by the repair
+differed by at most +4.2 ps on placement and +9.1 ps on the global
+routes, the latter on one results-memory write-data end with +4.4 ps in
+sign-off, which is the block's worst hold slack.
+
+Three more settings keep the repair to what the margin asks. The delay
+cells HB1xp67 to HB4xp67, which the fractional-drive rule bars elsewhere,
+serve the hold repair alone (``hold_cells``). Ends that meet the margin
+get no padding (``repair_hold`` in the layout hook, tools/README.rst).
+The table below counts the hold buffers by the class of the worst hold
+path through each, as the flow writes them to ``hold_classes.rpt`` of
+the tree and routing stages, for R17 and R23.
+
+======================  ==========  ==========  ==========  ==========
+Class                   R17, tree   R17, route  R23, tree   R23, route
+======================  ==========  ==========  ==========  ==========
+Scan hop                2,557       1,685       12          11
+Memory                  1,179       170         122         52
+Input port              344         130         187         30
+Functional, banks       28          58          1           25
+Functional, crossbar    3           132         0           19
+Functional, other       0           3           0           0
+Total                   4,111       2,178       322         137
+======================  ==========  ==========  ==========  ==========
+
+The input ports keep most of what is left. The specification gives every
+input a minimum external delay of zero from the mean clock arrival, so
+the port register's hold time, the uncertainty and its clock's place in
+the tree must all be paid inside the block. Before repair 128 input ends
+were below the margin at the tree stage in R23, the worst at -32.9 ps on
+the walker response.
+
 The table gives the clock at the registers, memories and clock gates left
 out, each register's arrival taken midway between its early and late
-arrival, as sign-off takes it. The targets are an insertion of at most
-350 ps and a skew of at most 80 ps at every corner.
+arrival, as sign-off takes it, in run R23. The targets are an insertion
+of at most 350 ps and a skew of at most 80 ps at every corner. At the tree
+stage the register skew at SS grew from 21.6 to 32.5 ps when the memory
+buffers moved up a level (runs R23b and R23c, runs/r23_hold.rst), while
+the new scan order left it at 21.6 ps (run R23a). The cause within the
+tree was not traced.
 
 ==========================  ==========  ==========  ==========  ==========
 Figure                      Tree, SS    Tree, FF    Final, SS   Final, FF
 ==========================  ==========  ==========  ==========  ==========
-Mean arrival                269.2 ps    157.0 ps    259.1 ps    150.9 ps
-Latest arrival              283.3 ps    167.2 ps    269.6 ps    160.4 ps
-Register skew               24.0 ps     19.2 ps     22.3 ps     18.5 ps
+Mean arrival                261.4 ps    152.3 ps    258.7 ps    151.3 ps
+Latest arrival              280.5 ps    165.1 ps    278.7 ps    163.3 ps
+Register skew               32.5 ps     23.9 ps     33.8 ps     27.3 ps
 ==========================  ==========  ==========  ==========  ==========
 
 The tree stage estimates wires from placement, the final stage reads the
@@ -383,7 +465,8 @@ off the bus wires, and gives every bus net
 whose pins span 20 um or more the layer pair of its bus as a range of its
 own. Global routing uses 75 % of each layer's tracks. The wires are
 then estimated from the routes, the constraints read again, and setup and
-hold repaired inside an incremental global route. The kit has no antenna
+hold repaired inside an incremental global route, hold to the margin of
+9 ps of section 9. The kit has no antenna
 rules, so the antenna check finds nothing and no repair runs. Detailed
 routing then runs to the end, with the count of violations of each pass in
 ``build/flow/route/route.log``.
