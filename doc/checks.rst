@@ -11,8 +11,9 @@ Lusk-TBU scan and reset checks
 =========
 
 The routed ``tbu`` netlist holds 15,765 SDFH scan flops in 16 chains, each
-from ``scan_in[i]`` to ``scan_out[i]``, stitched by location as the
-Lusk-TBU physical flow, section 6, describes. The SDFH has only a QN output,
+from ``scan_in[i]`` to ``scan_out[i]``, stitched by location and then
+reordered along the clock tree, as the Lusk-TBU physical flow, section 6,
+describes. The SDFH has only a QN output,
 so the shifted data inverts at every flop, and a chain of L flops returns
 its input inverted when L is odd. ``rst_n`` is synchronous and reaches the
 units through a port register and a second register for each unit, so the
@@ -70,7 +71,9 @@ unknowns that reconverge are not resolved.
 from ``scan_in[i]``: from a net to the SI pin that it feeds, through
 buffers, hold delay cells and inverters, and on from that flop's QN. A chain
 passes the trace when it ends at ``scan_out[i]``, meets no flop twice and
-has an even count of inverters between its flops. Every scan flop must lie
+has an even count of inverters between its flops. The trace also counts
+the hops whose two flops hang on different clock leaves, for the report
+alone. Every scan flop must lie
 in exactly one chain, and the DEF must place as many scan flops as the
 netlist holds. The traced counts become the lengths that the shift expects.
 
@@ -108,15 +111,17 @@ are equally long.
 3.3 Results
 -----------
 
-The routed netlist of run R15 passes both steps. The table gives the
+The routed netlist of run R23 passes both steps. The table gives the
 traced chains, whose lengths the shift confirmed.
 
-=====================================  ==========  ==========  ============
-Chains                                 Flops       Output      Inverters
-=====================================  ==========  ==========  ============
-0 to 2, 4, 5, 7, 8, 10, 11, 13, 14     985         Inverted    0 to 108
-3, 6, 9, 12, 15                        986         True        10 to 34
-=====================================  ==========  ==========  ============
+=====================================  ==========  ==========  ============  ============
+Chains                                 Flops       Output      Inverters     Leaf changes
+=====================================  ==========  ==========  ============  ============
+0 to 2, 4, 5, 7, 8, 10, 11, 13, 14     985         Inverted    0 to 36       55 to 151
+3, 6, 9, 12, 15                        986         True        2 to 30       51 to 144
+=====================================  ==========  ==========  ============  ============
+
+The 16 chains change clock leaf 1,646 times in all.
 
 All 15,765 scan flops of the netlist are chained, and the DEF places
 15,765. The inverters between flops lie in the buffering of flop outputs
@@ -126,10 +131,10 @@ that also feed logic, and each chain holds an even count of them.
 ------------------
 
 ``tests/cases/scan_swapped.tcl`` swaps the SI nets of the first and the last
-scan flop in the netlist file, which on the current netlist lie in chains 5
-and 6. The trace reports that chain 5 ends at ``scan_out[6]`` and chain 6 at
-``scan_out[5]``, and the shift that the single one of chain 5 arrives after
-806 cycles where the trace counted 1,179 flops, with 6,311 of its 8,290 bits
+scan flop in the netlist file, which on the netlist of R23 lie in chains 2
+and 3. The trace reports that chain 2 ends at ``scan_out[3]`` and chain 3 at
+``scan_out[2]``, and the shift that the single one of chain 2 arrives after
+1,079 cycles where the trace counted 908 flops, with 6,208 of its 7,749 bits
 wrong.
 
 4. Reset check
