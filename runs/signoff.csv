@@ -6,15 +6,15 @@ tbu,bench_miss_read_latency_cycles,20
 tbu,bench_miss_walk_latency_cycles,20
 tbu,bench_reissue_release_cycles,12
 tbu,bench_translations_per_kcycle,3977
-tbu,cell_area_um2,12999.3
+tbu,cell_area_um2,12571.9
 tbu,core_area_um2,37440.6
 tbu,die_area_um2,38304.2
 tbu,excepted_endpoints,0
 tbu,exceptions,2
-tbu,hold_slack_ns,0.010004
+tbu,hold_slack_ns,0.004368
 tbu,period_ns,1.176
-tbu,power_mw,157.637
-tbu,setup_slack_ns,0.029631
+tbu,power_mw,157.572
+tbu,setup_slack_ns,0.03569
 tbu,synth_cells,73756
 tbu,timed_endpoints,67106
-tbu,wire_length_um,751652
+tbu,wire_length_um,777854
