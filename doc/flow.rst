@@ -515,60 +515,65 @@ timing would be needed: sign-off times the whole block at once.
 ===========
 
 The figures below come from one run of ``make final`` from synthesis, on
-8 threads, at commit c0b41fe (run R17). Slack includes the 35 ps setup and
-8 ps hold uncertainty and the derates. The placed figures have an ideal
-clock, those of the tree and routing stages estimated wires, and the final
-ones extracted parasitics.
+8 threads, at commit 35ab752 (run R23, runs/r23_hold.rst), whose flow is
+that of release 1.1. Slack includes the 35 ps setup and 8 ps hold
+uncertainty and the derates. The placed figures have an ideal clock,
+those of the tree and routing stages estimated wires, and the final ones
+extracted parasitics.
 
 ==========================  ==========  ==========  ==========  ==========
 Figure                      Placed      Tree        Routed      Final
 ==========================  ==========  ==========  ==========  ==========
-Worst setup slack, SS       +20.1 ps    +46.4 ps    +13.5 ps    +23.4 ps
-Worst setup slack, FF                   +226.6 ps   +233.1 ps   +244.8 ps
+Worst setup slack, SS       +20.1 ps    +39.7 ps    +17.3 ps    +28.7 ps
+Worst setup slack, FF                   +256.1 ps   +249.6 ps   +262.8 ps
 Total negative slack        0           0           0           0
-Worst hold slack, SS                    +20.1 ps    +26.4 ps    +24.9 ps
-Worst hold slack, FF                    +11.9 ps    +12.0 ps    +10.1 ps
-Hold buffers added                      4,111       2,178
-Design area                 21,255 um2  21,871 um2  22,075 um2  22,075 um2
-Utilization                 57 %        58 %        59 %        59 %
+Worst hold slack, SS                    +14.9 ps    +20.8 ps    +25.7 ps
+Worst hold slack, FF                    +7.3 ps     +9.0 ps     +4.7 ps
+Hold buffers added                      322         137
+Design area                 21,255 um2  21,629 um2  21,648 um2  21,648 um2
+Utilization                 57 %        58 %        58 %        58 %
 Global route overflow                               0
 Router violations                                   0
-Run time                                54 s        63 s        16 s
+Run time                                32 s        40 s        10 s
 ==========================  ==========  ==========  ==========  ==========
 
 Global routing ends without overflow. Against the 75 % capacity, four
-gcell edges are over by one track each before the repairs and two after,
-each with free tracks left. The router's wire length is 751,652 um in
-1,048,171 vias. Setup slack reads lower on the global-route estimates of
-the routing stage than with the extracted parasitics of the final stage.
+gcell edges are over by one track each before the repairs and one after,
+each with free tracks left. Setup slack reads lower on the global-route
+estimates of the routing stage than with the extracted parasitics of the
+final stage. Release 1.0's layout (R17) had 6,289 hold buffers, +23.4 ps
+of final setup slack and 22,075 um2.
 
-The whole sign-off passes on the final layout: run R17, ``make signoff``
-from a clean checkout of commit df3cc1b with 12 parallel checks, in
-56 minutes (runs/r17_signoff.rst). The table gives its figures.
+The whole sign-off passes on the final layout: run R23, ``make signoff``
+from a clean checkout of commit 4f7a09e with 12 parallel checks, in
+33 minutes. The table gives its figures beside release 1.0's (R17).
 
-==================================  ============
-Figure (sign-off)                   Value
-==================================  ============
-Worst setup slack, SS               +29.6 ps
-Worst hold slack, FF                +10.0 ps
-Mean clock arrival, SS              256 ps
-Mean clock arrival, FF              150 ps
-Register skew, worst corner         24.6 ps
-Port registers from the mean        11.4 ps
-Clock slew, TT                      34 ps
-Router violations                   0
-Static drop, VDD / VSS              2.74 % / 2.12 %
-Power, TT, workload                 157.6 mW
-==================================  ============
+==================================  ================  ================
+Figure (sign-off)                   Release 1.1       Release 1.0
+==================================  ================  ================
+Worst setup slack, SS               +35.7 ps          +29.6 ps
+Worst hold slack, FF                +4.4 ps           +10.0 ps
+Mean clock arrival, SS              260 ps            256 ps
+Mean clock arrival, FF              152 ps            150 ps
+Register skew, worst corner         33.6 ps           24.6 ps
+Port registers from the mean        13.7 ps           11.4 ps
+Clock slew, TT                      34.5 ps           34.4 ps
+Router violations                   0                 0
+Static drop, VDD / VSS              2.75 % / 2.12 %   2.74 % / 2.12 %
+Power, TT, workload                 157.6 mW          157.6 mW
+Signal wire                         777,854 um        751,652 um
+==================================  ================  ================
 
-A clean checkout rebuilds the same layout: R17's ``make signoff`` started
-from an empty build folder, and its synthesized netlist, final DEF, SS
-timing view and SS hand-off constraints were equal byte for byte to those
-of a build of the same flow in a working checkout, on 8 threads.
+A clean checkout rebuilds the same layout: R23's ``make signoff`` started
+from an empty build folder, and its synthesized netlist and routed and
+final DEFs were equal byte for byte to those of the working checkout's
+build of the same flow, on 8 threads. The pin files it wrote equal those
+of release 1.0.
 
-Release 1.0 is commit 701dafc, whose flow and layout are those of
-df3cc1b. Its release run R18 (``make release``, the whole sign-off with
-the release bars, runs/r18_release.rst) passed with the same figures.
+Release 1.0 is commit 701dafc (tag ``release-1.0``), whose flow and layout
+are those of df3cc1b. Its release run R18 (``make release``, the whole
+sign-off with the release bars, runs/r18_release.rst) passed with the same
+figures.
 
 13. Checks
 ==========

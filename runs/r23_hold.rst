@@ -169,3 +169,68 @@ Descriptor   +57.3      +51.7     -5.6     +75.5      +66.8     -8.7
 
 All slacks are in ps at SS. The shortfalls of the result and fill buses
 in R23 are not traced to a term.
+
+5. Sign-off
+===========
+
+``make signoff SIGNOFF_JOBS=12 THREADS=8`` ran on a clean clone of commit
+4f7a09e with an empty build folder. The whole sign-off with ``--record``
+gave SIGNOFF PASS in 1,982 s of the make run: 28 checks passed, and lock
+(no locked copy beside the clone), frozen, antenna, levels, faults and
+record had nothing to judge. The project's own checks that ``make
+signoff`` runs after it passed: scan shift and reset, clock insertion and
+skew, SLVT share, the bus plan, the hand-off constraints, the timing views
+against the budgets and the floorplan check. The synthesized netlist and
+the routed and final DEFs equalled those of the working build of R23, and
+the pin files equalled the committed ones of release 1.0.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 626 s
+   PASS  power        3 of 3 items passed, 736 s
+   PASS  drc          3 of 3 items passed, 876 s
+   PASS  ir           2 of 2 items passed, 962 s
+   PASS  mutants      2 of 2 items passed, 1007 s
+   PASS  clocks       10 of 10 items passed, 1649 s
+   SIGNOFF PASS tbu: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+==================================  ==========================  ==========================
+Figure (sign-off)                   R23                         R17
+==================================  ==========================  ==========================
+Setup slack, SS, func               +35.7 ps                    +29.6 ps
+Setup slack, SS, shift              +6,406.7 ps                 +6,431.7 ps
+Hold slack, SS / TT / FF            +24.7 / +15.0 / +4.4 ps     +25.4 / +19.0 / +10.0 ps
+Mean clock arrival, SS / FF         259.8 / 152.2 ps            255.7 / 149.7 ps
+Register skew, worst corner         33.6 ps                     24.6 ps
+Port registers from the mean        13.7 ps                     11.4 ps
+Clock slew, TT                      34.5 ps                     34.4 ps
+Static drop, VDD / VSS              2.75 / 2.12 %               2.74 / 2.12 %
+Standard-cell area                  12,571.9 um2                12,999.3 um2
+Signal wire                         777,854 um                  751,652 um
+Power, TT, workload                 157.57 mW                   157.64 mW
+==================================  ==========================  ==========================
+
+The standard cells' share of the power was summed by instance from
+sign-off's power analysis, for R17 from a run of ``--only power`` on its
+layout. The hold buffers' leakage was 0.9 uW in R17.
+
+==========================  ============  ============
+Standard cells, TT          R23           R17
+==========================  ============  ============
+Internal                    10.09 mW      10.16 mW
+Switching                   4.84 mW       4.84 mW
+Leakage                     77.7 uW       77.7 uW
+Total                       15.01 mW      15.07 mW
+Hold buffers, total         0.024 mW      0.113 mW
+==========================  ============  ============
+
+6. Not judged
+=============
+
+The R23b to R23g layouts ran on 4 threads and only R23f and R23 reached
+sign-off's slack check. The routing stage's worst difference against
+sign-off grew from 7.1 ps on R17 to 9.1 ps on R23, on one results-memory
+write-data end, so its margin of 9 ps rests on R17 alone. The register
+skew that the memory lead added and the bus shortfalls of R23 were not
+traced to a cause. DRC judged 80 of the die's 400 windows, as in every
+run.

@@ -37,4 +37,8 @@ R20   mutants (seed 2)                                                          
 R21   DRC review (14)                                                              r21_drc_review.rst
 R22   bench (reset)                                                                r22_short_reset.rst
 R22   whole sign-off      +29.6       0       +10.0            0    22075  73,756  r22_short_reset.rst
+R23a  final (scan order)  +29.7       0       +12.5  0         0    21765  73,756  r23_hold.rst
+R23f  final (hold)        +31.8       0       +5.3   0         0    21682  73,756  r23_hold.rst
+R23   final               +28.7       0       +4.7   0         0    21648  73,756  r23_hold.rst
+R23   whole sign-off      +35.7       0       +4.4             0    21648  73,756  r23_hold.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================
