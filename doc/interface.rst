@@ -522,8 +522,8 @@ simply completes the offered request.
 ===============
 
 Every port is registered inside the block. The figures of this section come
-from ``make views`` and its checks at commit c0b41fe, on the final layout of
-run R17 (pin plan of the specification, section 9.1, and the bus plan). They are timed with
+from ``make views`` and its checks on the final layout of run R23, release
+1.1 (pin plan of the specification, section 9.1, and the bus plan). They are timed with
 extracted parasitics, 5 % derates and the uncertainties of
 ``constraints/tbu.sdc``, each gate's inputs one by one as OpenSTA times them.
 
@@ -541,12 +541,12 @@ pin.
 =======  ============  =================  =================  ===================================
 Corner   Mean arrival  Reference, early   Reference, late    Driver to the ``clk`` pin
 =======  ============  =================  =================  ===================================
-SS       255.1 ps      234.9 ps           275.3 ps           10.6 ps early, 13.6 ps late
-FF       149.1 ps      136.7 ps           161.6 ps           5.2 ps early, 6.4 ps late
+SS       258.6 ps      237.1 ps           280.2 ps           10.6 ps early, 13.6 ps late
+FF       151.3 ps      140.4 ps           162.2 ps           5.2 ps early, 6.4 ps late
 =======  ============  =================  =================  ===================================
 
-The reference is ``u_tracker.outstanding_vpn_q[208]`` at SS and
-``u_expander.g_stream[6].g_slot[0].descriptor[33]`` at FF. Early and late arrivals differ by the
+The reference is ``u_xbar.g_pipe[0].read_entry[44]`` at SS and
+``u_tracker.g_stream[0].g_slot[5].index_q[3]`` at FF. Early and late arrivals differ by the
 derates on the tree.
 
 11.2 Port budgets
@@ -570,28 +570,30 @@ register's setup time and the offset of its clock from the reference.
 ==============  =====  ===  ========  ======  =========  =========  =========  =========
 Ports           Edge   Dir  External  Inside  Used, SS   Slack, SS  Used, FF   Slack, FF
 ==============  =====  ===  ========  ======  =========  =========  =========  =========
-``desc_*``      West   in   530 ps    611 ps  531.4 ps   +79.6 ps   283.8 ps   +327.2 ps
-``desc_*``      West   out  530 ps    611 ps  362.8 ps   +248.2 ps  169.2 ps   +441.8 ps
-``out_*``       East   in   590 ps    551 ps  470.2 ps   +80.8 ps   242.8 ps   +308.2 ps
-``out_*``       East   out  590 ps    551 ps  257.7 ps   +293.3 ps  128.7 ps   +422.3 ps
-``axi_*``       East   in   640 ps    501 ps  423.0 ps   +78.0 ps   215.2 ps   +285.8 ps
-``axi_*``       East   out  640 ps    501 ps  335.3 ps   +165.7 ps  165.6 ps   +335.4 ps
-``ptw_*``       North  in   640 ps    501 ps  390.8 ps   +110.2 ps  207.1 ps   +293.9 ps
-``ptw_*``       North  out  640 ps    501 ps  271.5 ps   +229.5 ps  137.0 ps   +364.0 ps
-``pri_*``       North  in   640 ps    501 ps  387.7 ps   +113.3 ps  196.8 ps   +304.2 ps
-``pri_*``       North  out  640 ps    501 ps  225.2 ps   +275.8 ps  115.6 ps   +385.4 ps
-``rst_n``       South  in   640 ps    501 ps  203.4 ps   +297.6 ps  105.0 ps   +396.0 ps
-``scan_*``      South  in   640 ps    501 ps  262.7 ps   +238.3 ps  120.1 ps   +380.9 ps
-``scan_*``      South  out  640 ps    501 ps  339.1 ps   +161.9 ps  157.8 ps   +343.2 ps
+``desc_*``      West   in   530 ps    611 ps  557.5 ps   +53.5 ps   293.8 ps   +317.2 ps
+``desc_*``      West   out  530 ps    611 ps  466.6 ps   +144.4 ps  206.0 ps   +405.0 ps
+``out_*``       East   in   590 ps    551 ps  443.7 ps   +107.3 ps  229.8 ps   +321.2 ps
+``out_*``       East   out  590 ps    551 ps  322.8 ps   +228.2 ps  146.8 ps   +404.2 ps
+``axi_*``       East   in   640 ps    501 ps  381.7 ps   +119.3 ps  198.6 ps   +302.4 ps
+``axi_*``       East   out  640 ps    501 ps  346.7 ps   +154.3 ps  158.9 ps   +342.1 ps
+``ptw_*``       North  in   640 ps    501 ps  374.0 ps   +127.0 ps  195.8 ps   +305.2 ps
+``ptw_*``       North  out  640 ps    501 ps  312.3 ps   +188.7 ps  143.1 ps   +357.9 ps
+``pri_*``       North  in   640 ps    501 ps  393.3 ps   +107.7 ps  190.7 ps   +310.3 ps
+``pri_*``       North  out  640 ps    501 ps  251.9 ps   +249.1 ps  114.3 ps   +386.7 ps
+``rst_n``       South  in   640 ps    501 ps  208.8 ps   +292.2 ps  104.0 ps   +397.0 ps
+``scan_*``      South  in   640 ps    501 ps  308.3 ps   +192.7 ps  135.0 ps   +366.0 ps
+``scan_*``      South  out  640 ps    501 ps  383.2 ps   +117.8 ps  177.4 ps   +323.6 ps
 ==============  =====  ===  ========  ======  =========  =========  =========  =========
 
 The worst hold slack at the ports, with the external delay at 0, is
-+33.4 ps at SS on the scan inputs and +11.7 ps at FF on the ``desc_*``
-inputs.
++28.1 ps at SS and +10.0 ps at FF, both on the scan inputs.
 The output figures above include the reconvergence credit that the timer
 gives between the launching register and the reference register. A parent
 that times the block from the hand-off constraints (section 11.4) gets no
-such credit and reads the output slacks 5 to 26 ps lower.
+such credit and reads the output slacks 5 to 16 ps lower. Inside the block
+the worst hold slack is +4.4 ps at FF in sign-off, on the write data of a
+results memory, so a parent that times the block flat has little hold
+margin there for its own effects.
 
 11.3 Timing views
 -----------------
@@ -621,17 +623,17 @@ interface passes at both corners.
 ================  ============================  ============================
 Check             SS view                       FF view
 ================  ============================  ============================
-Input setup       +87.1 ps, ``out_ready``       +290.3 ps, ``axi_arready``
-Input hold        +25.3 ps, ``scan_in``         +9.6 ps, ``scan_in``
-Output, latest    +144.0 ps, ``axi_araddr``     +331.6 ps, ``axi_araddr``
-Output, earliest  +77.9 ps, ``scan_out``        +25.4 ps, ``scan_out``
+Input setup       +61.4 ps, ``desc_data``       +306.2 ps, ``axi_arready``
+Input hold        +25.8 ps, ``scan_in``         +8.7 ps, ``scan_in``
+Output, latest    +115.0 ps, ``scan_out``       +318.2 ps, ``scan_out``
+Output, earliest  +74.7 ps, ``scan_out``        +30.5 ps, ``scan_out``
 ================  ============================  ============================
 
 The 107 pins without an arc are the constant AXI attributes, the unread
 input bits of section 5.1 and section 3, ``axi_rlast``, and ``scan_en``,
 which the functional mode holds at 0. The check first runs the SS view
 against figures in which the external delay of the ``desc_*`` inputs is
-raised to 700 ps, and must fail there. It does, by -63.5 ps on
+raised to 700 ps, and must fail there. It does, by -108.6 ps on
 ``desc_data[122]``.
 
 11.4 Hand-off constraints
@@ -657,13 +659,13 @@ and no output reads more than 1 ps better. The results are given below.
 Corner   Worst setup slack     Worst hold slack      Inputs, worst   Outputs, lower by
          (layout / parent)     (layout / parent)     difference
 =======  ====================  ====================  ==============  ===================
-SS       +23.41 / +23.44 ps    +24.93 / +24.92 ps    0.17 ps         10.6 to 25.5 ps
-FF       +285.83 / +285.80 ps  +10.13 / +10.15 ps    0.08 ps         5.4 to 8.4 ps
+SS       +28.86 / +28.96 ps    +25.68 / +25.69 ps    0.15 ps         10.5 to 16.2 ps
+FF       +302.45 / +302.65 ps  +4.74 / +4.82 ps      0.21 ps         5.4 to 15.3 ps
 =======  ====================  ====================  ==============  ===================
 
 The check first runs on the SS file without the output delays of the walker
-requests and must fail there, and it does: ``check_setup`` reports 66
-output ports without a delay.
+requests and must fail there, and it does: ``check_setup`` reports the
+walker-request outputs without a delay (134 lines in R23).
 
 11.5 Links and reset
 --------------------
