@@ -11,8 +11,11 @@ unchanged.
 1. Hold buffers of release 1.0
 ==============================
 
-R17's flow was rebuilt on 8 threads with reports added at commit ab8491b.
-Its clock tree and routing DEFs were equal byte for byte to R17's. Each
+Release 1.0's layout was first rebuilt from an empty build folder at
+commit 6ea4bf5 on 8 threads, and its final figures equalled R17's (setup
++23.4 ps at SS, hold +10.1 ps at FF, 22,075 um2). The flow with reports
+added at commit ab8491b then gave clock tree, routed and final DEFs equal
+byte for byte to that rebuild, which this record calls R17. Each
 stage now writes every fast-corner hold end below 40 ps before its repair
 (``hold_before.tsv``), with the class of its path, and counts the hold
 buffers by the class of the worst hold path through each
