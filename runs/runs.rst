@@ -41,4 +41,5 @@ R23a  final (scan order)  +29.7       0       +12.5  0         0    21765  73,75
 R23f  final (hold)        +31.8       0       +5.3   0         0    21682  73,756  r23_hold.rst
 R23   final               +28.7       0       +4.7   0         0    21648  73,756  r23_hold.rst
 R23   whole sign-off      +35.7       0       +4.4             0    21648  73,756  r23_hold.rst
+R24   release run         +35.7       0       +4.4             0    21648  73,756  r24_release.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================
