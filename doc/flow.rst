@@ -575,6 +575,10 @@ are those of df3cc1b. Its release run R18 (``make release``, the whole
 sign-off with the release bars, runs/r18_release.rst) passed with the same
 figures.
 
+Release 1.1 (tag ``release-1.1``) has the flow and layout of 4f7a09e. Its
+release run R24 (runs/r24_release.rst) passed with nothing open and the
+figures of R23.
+
 13. Checks
 ==========
 
