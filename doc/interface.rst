@@ -41,7 +41,7 @@ Port               Dir    Width   Function
 ``axi_arlen``      out    8       Always 0 (one beat)
 ``axi_arsize``     out    3       Always 4 (16 bytes)
 ``axi_arburst``    out    2       Always 1 (INCR)
-``axi_arcache``    out    4       Always 2 (normal, non-cacheable, non-bufferable)
+``axi_arcache``    out    4       Always 15 (normal, write-back, read and write allocate)
 ``axi_arprot``     out    3       Always 1 (privileged, secure, data)
 ``axi_rvalid``     in     1       AXI4 read data valid
 ``axi_rready``     out    1       AXI4 read data ready
@@ -62,6 +62,10 @@ Port               Dir    Width   Function
 ``scan_in``        in     16      Scan chain inputs
 ``scan_out``       out    16      Scan chain outputs
 =================  =====  ======  ====================================================
+
+Release 1.2 sets ``axi_arcache`` to 15, so that the system cache can hold
+leaf descriptors. Releases 1.0 and 1.1 drive 2 (normal, non-cacheable,
+non-bufferable). The other read attributes are unchanged.
 
 3. Descriptor port packets
 ==========================
@@ -177,7 +181,13 @@ Field         Bits        Meaning
 
 A translation with status fault or abort carries ``pa`` = 0 and still
 carries ``last``, ``more`` and ``len``. The invalidate-complete record has
-status 3, lane 0, and every other field zero.
+status 3 and leaves on lane 0. Its ``pa`` bits 7:0 hold the ``ctx`` and bit 8
+the ``all`` of the invalidate that it completes, exactly as the packet gave
+them, so ``ctx`` is returned also when ``all`` is 1. Every other field is
+zero.
+
+The record's ``ctx`` and ``all`` are release 1.2's behaviour. In releases
+1.0 and 1.1 every field of the record but ``status`` is zero.
 
 5. AXI4 read port
 =================
