@@ -13,9 +13,16 @@ SYNTH    := build/synth
 FLOW     := build/flow
 EQUIV    := build/flow/equivalence
 
-RTL      ?= rtl/tbu_pkg.sv $(filter-out rtl/tbu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BASE_RTL := rtl/tbu_pkg.sv $(filter-out rtl/tbu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL      ?= $(BASE_RTL)
 SDC      := constraints/$(DESIGN).sdc
 SETTINGS := flow/settings.tcl flow/libraries.tcl tools/tools.mk
+
+# The layout that the views and the project's checks read, and the folders
+# of their results: release 1.1's final layout, or an ECO's (make eco-checks)
+LAYOUT ?= $(FLOW)/final
+VIEWS  ?= build/views
+CHECKS ?= build/checks
 
 EQUIVALENCE_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 
@@ -129,12 +136,77 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS  = $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
 CELL_GDS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW)/final/$(DESIGN).gds: $(FLOW)/final/$(DESIGN).odb
+# $(call stream,folder): the GDS of the layout in a folder
+define stream
+$(1)/$(DESIGN).gds: $(1)/$(DESIGN).odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(@D)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(@D)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; exit 1)
+	  --output $$(@D)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $$(@D)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$$(@D)/$(DESIGN).def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $$(@D)/stream.log 2>&1 || (tail -20 $$(@D)/stream.log; exit 1)
+endef
+$(eval $(call stream,$(FLOW)/final))
+
+# ============================================================================
+# ECO on the frozen layout
+# ============================================================================
+
+# The frozen design's sources and flow stay as they are. An ECO's RTL and
+# bench changes are patches that make applies to a copy, and its gate-level
+# edits run on the final layout that the flow above rebuilds.
+ECO       ?= eco1
+ECO_LEVEL := $(DESIGN)_$(ECO)
+ECO_BUILD := build/$(ECO)
+ECO_COPY  := $(ECO_BUILD)/source
+ECO_RTL   := $(addprefix $(ECO_COPY)/,$(BASE_RTL))
+ECO_FINAL := $(ECO_BUILD)/final
+
+# Settings under which the views and the checks read the ECO's layout
+ECO_VARS = LAYOUT=$(ECO_FINAL) VIEWS=$(ECO_BUILD)/views CHECKS=$(ECO_BUILD)/checks \
+  PLACED=$(ECO_FINAL)/$(DESIGN).def RTL="$(ECO_RTL)"
+
+.PHONY: eco eco-sources eco-views eco-checks eco-bench
+
+# ---- Patched copy ------------------------------------------------------------
+
+$(ECO_COPY)/inputs.sha256: $(BASE_RTL) $(wildcard tb/*.sv) design.json eco/$(ECO)/rtl.patch eco/$(ECO)/bench.patch FORCE
+	$(stamp)
+
+$(ECO_BUILD)/design.json: $(ECO_COPY)/inputs.sha256
+	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
+	cp -r rtl tb $(ECO_COPY)/
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_COPY) < eco/$(ECO)/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_COPY) < eco/$(ECO)/bench.patch
+	sed -e 's#"rtl/#"$(ECO_COPY)/rtl/#' -e 's#"tb/#"$(ECO_COPY)/tb/#' design.json > $@
+
+$(ECO_RTL): $(ECO_BUILD)/design.json ;
+
+eco-sources: $(ECO_BUILD)/design.json
+
+# ---- Equivalence reference ---------------------------------------------------
+
+$(ECO_BUILD)/synth/inputs.sha256: $(ECO_RTL) $(SDC) tools/synth.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	$(call synthesize,$(@D),$(SDC),$(ECO_RTL))
+
+# ---- Edits on the routed layout ----------------------------------------------
+
+$(ECO_FINAL)/inputs.sha256: $(FLOW)/final/$(DESIGN).odb $(SDC) flow/eco.tcl eco/$(ECO)/edits.tcl $(LAYOUT_HOOK) \
+  $(CORNERS) $(SETTINGS) FORCE
+	$(stamp)
+
+$(ECO_FINAL)/$(DESIGN).odb: $(ECO_FINAL)/inputs.sha256
+	ECO_NAME=$(ECO) ECO_FOLDER=$(@D) LAYOUT_HOOK=$(LAYOUT_HOOK) $(call layout,$(@D),flow/eco.tcl)
+	cat $(@D)/eco.rpt $(@D)/summary.rpt
+
+$(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).spef: $(ECO_FINAL)/$(DESIGN).odb
+
+$(eval $(call stream,$(ECO_FINAL)))
+
+eco: $(ECO_FINAL)/$(DESIGN).gds $(ECO_BUILD)/synth/$(DESIGN).v
 
 # ---- Hand-off views ----------------------------------------------------------
 
@@ -142,17 +214,16 @@ $(FLOW)/final/$(DESIGN).gds: $(FLOW)/final/$(DESIGN).odb
 # (the slow one also the abstract and the pin files), the other the
 # self-contained constraints and the figures that the checks below compare.
 # The folder build/views/tbu collects what a parent needs.
-VIEWS      := build/views
 VIEW_FILES := flow/views.tcl scripts/handoff_sdc.tcl scripts/port_timing.tcl $(TIMING_HOOK)
 PIN_EDGES  := west east north south
 PIN_FILES  := $(foreach edge,$(PIN_EDGES),$(DESIGN)_pins_$(edge).csv)
 
 # $(call view_session,corner,script)
-view_session = VIEW_CORNER=$(1) VIEW_FOLDER=$(VIEWS)/$(1) VIEW_TIMING_HOOK=$(TIMING_HOOK) \
+view_session = VIEW_CORNER=$(1) VIEW_FOLDER=$(VIEWS)/$(1) VIEW_LAYOUT=$(LAYOUT) VIEW_TIMING_HOOK=$(TIMING_HOOK) \
   $(call layout,$(VIEWS)/$(1),$(2))
 
 define corner_views
-$(VIEWS)/$(1)/inputs.sha256: $(FLOW)/final/$(DESIGN).odb $(FLOW)/final/$(DESIGN).spef $(SDC) $(VIEW_FILES) $(SETTINGS) FORCE
+$(VIEWS)/$(1)/inputs.sha256: $(LAYOUT)/$(DESIGN).odb $(LAYOUT)/$(DESIGN).spef $(SDC) $(VIEW_FILES) $(SETTINGS) FORCE
 	$$(stamp)
 
 $(VIEWS)/$(1)/$(DESIGN)_$(1).lib: $(VIEWS)/$(1)/inputs.sha256
@@ -170,7 +241,7 @@ $(VIEWS)/slow/$(DESIGN).lef $(addprefix $(VIEWS)/slow/,$(PIN_FILES)): $(VIEWS)/s
 
 VIEW_SET := $(addprefix $(VIEWS)/slow/,$(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_ss.sdc $(PIN_FILES)) \
   $(addprefix $(VIEWS)/fast/,$(DESIGN)_fast.lib $(DESIGN)_ff.sdc) \
-  $(addprefix $(FLOW)/final/$(DESIGN).,gds v spef)
+  $(addprefix $(LAYOUT)/$(DESIGN).,gds v spef)
 
 views: $(VIEW_SET)
 	rm -rf $(VIEWS)/$(DESIGN)
@@ -191,7 +262,7 @@ port-budgets: views
 
 # ---- Hand-off constraints in a bare timing session ---------------------------
 
-HANDOFF := build/checks/handoff
+HANDOFF := $(CHECKS)/handoff
 
 # $(call parent_session,corner,constraints,folder): OpenSTA with the hand-off
 # netlist and parasitics and the kit's Liberty alone
@@ -221,7 +292,7 @@ handoff-check: views
 
 # ---- Timing views against the budgets ----------------------------------------
 
-LIBERTY_CASE := build/checks/liberty_case
+LIBERTY_CASE := $(CHECKS)/liberty_case
 
 # Figures with the descriptor inputs' external delay raised to 700 ps must
 # fail the SS view, then both views must leave every budget
@@ -237,10 +308,10 @@ liberty-check: views
 
 # ---- Picture -----------------------------------------------------------------
 
-doc/layout.png: $(FLOW)/final/$(DESIGN).odb scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW)/final/$(DESIGN).def LAYOUT_IMAGE=$@ \
-	  openroad -exit -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(FLOW)/final/image.log 2>&1 \
-	  || (tail -20 $(FLOW)/final/image.log; exit 1)
+doc/layout.png: $(LAYOUT)/$(DESIGN).odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT)/$(DESIGN).def LAYOUT_IMAGE=$@ \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(LAYOUT)/image.log 2>&1 \
+	  || (tail -20 $(LAYOUT)/image.log; exit 1)
 
 # ---- Supply drop -------------------------------------------------------------
 
@@ -281,23 +352,26 @@ $(FLOW)/checks/pass: $(FLOW)/checks/inputs.sha256
 
 ci-flow: $(FLOW)/checks/pass
 
-# The check must refuse a layout with one macro turned, then pass this one
+# The check must refuse a layout with one macro turned, then pass this one.
+# It reads the placed layout, or an ECO's final one.
+PLACED ?= $(FLOW)/place/$(DESIGN).def
+
 CHECK_FLOORPLAN = CHECK_FLOORPLAN_DEF=$(FLOW)/floorplan/$(DESIGN).def CHECK_PLACED_DEF=$(1) \
   openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(2) 2>&1
 
-check-floorplan: $(FLOW)/place/$(DESIGN).def $(FLOW)/floorplan/$(DESIGN).def
-	mkdir -p $(FLOW)/check_floorplan
-	sed -f tests/cases/macro_turned.sed $< > $(FLOW)/check_floorplan/macro_turned.def
-	! $(call CHECK_FLOORPLAN,$(FLOW)/check_floorplan/macro_turned.def,$(FLOW)/check_floorplan/macro_turned.log)
-	grep "^FAIL  orientation" $(FLOW)/check_floorplan/macro_turned.log
-	sed -f tests/cases/pin_bit_moved.sed $< > $(FLOW)/check_floorplan/pin_bit_moved.def
-	! $(call CHECK_FLOORPLAN,$(FLOW)/check_floorplan/pin_bit_moved.def,$(FLOW)/check_floorplan/pin_bit_moved.log)
-	grep "^FAIL  pin order: descriptor" $(FLOW)/check_floorplan/pin_bit_moved.log
-	sed -f tests/cases/pin_group_moved.sed $< > $(FLOW)/check_floorplan/pin_group_moved.def
-	! $(call CHECK_FLOORPLAN,$(FLOW)/check_floorplan/pin_group_moved.def,$(FLOW)/check_floorplan/pin_group_moved.log)
-	grep "^FAIL  pin order: page_req" $(FLOW)/check_floorplan/pin_group_moved.log
-	$(call CHECK_FLOORPLAN,$<,$(FLOW)/check_floorplan/check_floorplan.log) || (grep -v "^pass" $(FLOW)/check_floorplan/check_floorplan.log; exit 1)
-	grep -v "^pass" $(FLOW)/check_floorplan/check_floorplan.log | grep -v "INFO ODB"
+check-floorplan: $(PLACED) $(FLOW)/floorplan/$(DESIGN).def
+	mkdir -p $(CHECKS)/floorplan
+	sed -f tests/cases/macro_turned.sed $< > $(CHECKS)/floorplan/macro_turned.def
+	! $(call CHECK_FLOORPLAN,$(CHECKS)/floorplan/macro_turned.def,$(CHECKS)/floorplan/macro_turned.log)
+	grep "^FAIL  orientation" $(CHECKS)/floorplan/macro_turned.log
+	sed -f tests/cases/pin_bit_moved.sed $< > $(CHECKS)/floorplan/pin_bit_moved.def
+	! $(call CHECK_FLOORPLAN,$(CHECKS)/floorplan/pin_bit_moved.def,$(CHECKS)/floorplan/pin_bit_moved.log)
+	grep "^FAIL  pin order: descriptor" $(CHECKS)/floorplan/pin_bit_moved.log
+	sed -f tests/cases/pin_group_moved.sed $< > $(CHECKS)/floorplan/pin_group_moved.def
+	! $(call CHECK_FLOORPLAN,$(CHECKS)/floorplan/pin_group_moved.def,$(CHECKS)/floorplan/pin_group_moved.log)
+	grep "^FAIL  pin order: page_req" $(CHECKS)/floorplan/pin_group_moved.log
+	$(call CHECK_FLOORPLAN,$<,$(CHECKS)/floorplan/check_floorplan.log) || (grep -v "^pass" $(CHECKS)/floorplan/check_floorplan.log; exit 1)
+	grep -v "^pass" $(CHECKS)/floorplan/check_floorplan.log | grep -v "INFO ODB"
 
 early: $(FLOW)/place/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --early $<
@@ -384,7 +458,7 @@ reset-trace:
 	tail -n 1 $(RESET_TRACE_LOG)
 
 # The test command of the README and of CI
-test: bench check-lanes bench-cases ci-flow equivalence early check-floorplan
+test: bench check-lanes bench-cases ci-flow equivalence early check-floorplan eco-bench
 
 # ============================================================================
 # Scan and reset simulation
@@ -394,9 +468,9 @@ include tools/sim.mk
 
 .PHONY: scan-check reset-check sim-checks
 
-SIM_CHECKS    := build/checks
-FINAL_NETLIST := $(FLOW)/final/$(DESIGN).v
-FINAL_DEF     := $(FLOW)/final/$(DESIGN).def
+SIM_CHECKS    := $(CHECKS)
+FINAL_NETLIST := $(LAYOUT)/$(DESIGN).v
+FINAL_DEF     := $(LAYOUT)/$(DESIGN).def
 MACRO_MODELS  := $(addprefix models/,$(addsuffix .v,fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46))
 RTL_MODELS    := $(MACRO_MODELS) models/ICGx1_ASAP7_75t_R.v
 GATE_MODELS   := $(SIM_CHECKS)/cells/cells.v $(MACRO_MODELS)
@@ -450,7 +524,7 @@ scan-check: $(SIM_CHECKS)/cells/cells.v
 reset_run = $(call simulate,$(1),reset_x_tb,$(2) tests/reset_x_tb.sv +ready=$(3)) \
   && grep -q "^RESET PASS" $(1)
 
-RESET_BAD_RTL = $(filter-out rtl/tbu_pri.sv,$(RTL)) $(SIM_CHECKS)/reset/bad/tbu_pri.sv
+RESET_BAD_RTL = $(filter-out %/tbu_pri.sv,$(RTL)) $(SIM_CHECKS)/reset/bad/tbu_pri.sv
 
 # The RTL with the reset of pri_valid removed must fail, then the RTL and
 # the routed netlist must pass with the ready inputs high and low
@@ -458,7 +532,7 @@ reset-check: $(SIM_CHECKS)/cells/cells.v
 	$(routed_design)
 	rm -rf $(SIM_CHECKS)/reset
 	mkdir -p $(SIM_CHECKS)/reset/bad
-	sed -f tests/cases/pri_valid_reset_removed.sed rtl/tbu_pri.sv > $(SIM_CHECKS)/reset/bad/tbu_pri.sv
+	sed -f tests/cases/pri_valid_reset_removed.sed $(filter %/tbu_pri.sv,$(RTL)) > $(SIM_CHECKS)/reset/bad/tbu_pri.sv
 	! { $(call reset_run,$(SIM_CHECKS)/reset/bad/ready_1.log,$(RESET_BAD_RTL) $(RTL_MODELS),1) \
 	  && $(call reset_run,$(SIM_CHECKS)/reset/bad/ready_0.log,$(RESET_BAD_RTL) $(RTL_MODELS),0); }
 	grep -h "^FAIL  pri_valid" $(SIM_CHECKS)/reset/bad/*.log
@@ -479,13 +553,13 @@ sim-checks: scan-check reset-check
 
 .PHONY: clock-check vt-check bus-check bus-predict
 
-PHYS := build/checks/phys
+PHYS := $(CHECKS)/phys
 
 # The checks read the final views as they stand and never rebuild them, so
 # that they can run beside a layout run. A missing view fails the check.
 clock-check vt-check bus-check bus-predict: THREADS = 6
 
-ROUTED = CHECK_DATABASE=$(FLOW)/final/$(DESIGN).odb CHECK_PARASITICS=$(FLOW)/final/$(DESIGN).spef
+ROUTED = CHECK_DATABASE=$(LAYOUT)/$(DESIGN).odb CHECK_PARASITICS=$(LAYOUT)/$(DESIGN).spef
 
 # ---- Clock insertion and skew ------------------------------------------------
 
@@ -508,11 +582,11 @@ VT_INPUTS = CHECK_FLOORPLAN_DEF=$(FLOW)/floorplan/$(DESIGN).def
 vt-check:
 	rm -rf $(PHYS)/vt_case
 	mkdir -p $(PHYS)/vt $(PHYS)/vt_case
-	sed -f tests/cases/slvt_swap.sed $(FLOW)/final/$(DESIGN).def > $(PHYS)/vt_case/$(DESIGN).def
+	sed -f tests/cases/slvt_swap.sed $(LAYOUT)/$(DESIGN).def > $(PHYS)/vt_case/$(DESIGN).def
 	! $(VT_INPUTS) CHECK_DEF=$(PHYS)/vt_case/$(DESIGN).def CHECK_REPORT=$(PHYS)/vt_case/vt.rpt \
 	  $(call layout,$(PHYS)/vt_case,scripts/check_vt.tcl)
 	grep "^FAIL  SLVT share" $(PHYS)/vt_case/vt.rpt
-	$(VT_INPUTS) CHECK_DEF=$(FLOW)/final/$(DESIGN).def CHECK_REPORT=$(PHYS)/vt/vt.rpt \
+	$(VT_INPUTS) CHECK_DEF=$(LAYOUT)/$(DESIGN).def CHECK_REPORT=$(PHYS)/vt/vt.rpt \
 	  $(call layout,$(PHYS)/vt,scripts/check_vt.tcl) || (cat $(PHYS)/vt/vt.rpt; exit 1)
 	cat $(PHYS)/vt/vt.rpt
 
@@ -561,13 +635,35 @@ bus-predict:
 # does not measure
 SIGNOFF_JOBS ?= 8
 
-signoff: views
+signoff: views eco-views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) sim-checks clock-check vt-check bus-check handoff-check liberty-check check-floorplan || status=1; \
+	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # The release run compares its figures with runs/signoff.csv and allows
-# nothing open
-release: views
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release
+# nothing open, at both levels
+release: views eco-views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release || status=1; \
+	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) --release || status=1; \
+	exit $$status
+
+# ---- ECO level -----------------------------------------------------------------
+
+.PHONY: own-checks
+
+# The project's own checks of a layout
+own-checks: sim-checks clock-check vt-check bus-check handoff-check liberty-check check-floorplan
+
+eco-views: eco
+	$(MAKE) views $(ECO_VARS)
+
+eco-checks: eco-views
+	$(MAKE) own-checks bus-predict $(ECO_VARS)
+
+# Lock, design description and every bench run of the patched copy
+eco-bench: eco-sources
+	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench --out build/signoff/$(ECO)_bench

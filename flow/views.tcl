@@ -14,7 +14,9 @@ set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_FOLDER)
 file mkdir $views
 
-read_db $build/final/$design.odb
+# The final layout, or an ECO's
+set layout [expr {[info exists ::env(VIEW_LAYOUT)] ? $::env(VIEW_LAYOUT) : "$build/final"}]
+read_db $layout/$design.odb
 
 if {$corner eq "slow"} {
   set libs $slow_libs
@@ -29,7 +31,7 @@ foreach lib $libs {
 }
 
 # The kit's one set of extraction rules serves both corners
-read_spef $build/final/$design.spef
+read_spef $layout/$design.spef
 
 # Settings of the layout tool that make it time gates as a parent's timer does
 if {[info exists ::env(VIEW_TIMING_HOOK)]} {

@@ -7,7 +7,9 @@ set corner $::env(VIEW_CORNER)
 set folder $::env(VIEW_FOLDER)
 file mkdir $folder
 
-read_db $build/final/$design.odb
+# The final layout, or an ECO's
+set layout [expr {[info exists ::env(VIEW_LAYOUT)] ? $::env(VIEW_LAYOUT) : "$build/final"}]
+read_db $layout/$design.odb
 
 if {$corner eq "slow"} {
   set libs $slow_libs
@@ -22,7 +24,7 @@ if {$corner eq "slow"} {
 foreach lib $libs {
   read_liberty $lib
 }
-read_spef $build/final/$design.spef
+read_spef $layout/$design.spef
 
 # Settings of the layout tool that make it time gates as a parent's timer does
 if {[info exists ::env(VIEW_TIMING_HOOK)]} {
