@@ -163,9 +163,9 @@ ECO_FINAL := $(ECO_BUILD)/final
 
 # Settings under which the views and the checks read the ECO's layout
 ECO_VARS = LAYOUT=$(ECO_FINAL) VIEWS=$(ECO_BUILD)/views CHECKS=$(ECO_BUILD)/checks \
-  PLACED=$(ECO_FINAL)/$(DESIGN).def RTL="$(ECO_RTL)"
+  PLACED=$(ECO_FINAL)/$(DESIGN).def RESET_RTL="$(ECO_RTL)"
 
-.PHONY: eco eco-sources eco-views eco-checks eco-bench
+.PHONY: eco eco-sources eco-views eco-checks eco-bench eco-bench-cases
 
 # ---- Patched copy ------------------------------------------------------------
 
@@ -524,7 +524,8 @@ scan-check: $(SIM_CHECKS)/cells/cells.v
 reset_run = $(call simulate,$(1),reset_x_tb,$(2) tests/reset_x_tb.sv +ready=$(3)) \
   && grep -q "^RESET PASS" $(1)
 
-RESET_BAD_RTL = $(filter-out %/tbu_pri.sv,$(RTL)) $(SIM_CHECKS)/reset/bad/tbu_pri.sv
+RESET_RTL    ?= $(RTL)
+RESET_BAD_RTL = $(filter-out %/tbu_pri.sv,$(RESET_RTL)) $(SIM_CHECKS)/reset/bad/tbu_pri.sv
 
 # The RTL with the reset of pri_valid removed must fail, then the RTL and
 # the routed netlist must pass with the ready inputs high and low
@@ -532,14 +533,14 @@ reset-check: $(SIM_CHECKS)/cells/cells.v
 	$(routed_design)
 	rm -rf $(SIM_CHECKS)/reset
 	mkdir -p $(SIM_CHECKS)/reset/bad
-	sed -f tests/cases/pri_valid_reset_removed.sed $(filter %/tbu_pri.sv,$(RTL)) > $(SIM_CHECKS)/reset/bad/tbu_pri.sv
+	sed -f tests/cases/pri_valid_reset_removed.sed $(filter %/tbu_pri.sv,$(RESET_RTL)) > $(SIM_CHECKS)/reset/bad/tbu_pri.sv
 	! { $(call reset_run,$(SIM_CHECKS)/reset/bad/ready_1.log,$(RESET_BAD_RTL) $(RTL_MODELS),1) \
 	  && $(call reset_run,$(SIM_CHECKS)/reset/bad/ready_0.log,$(RESET_BAD_RTL) $(RTL_MODELS),0); }
 	grep -h "^FAIL  pri_valid" $(SIM_CHECKS)/reset/bad/*.log
 	for ready in 1 0; do \
 	  for view in rtl netlist; do \
 	    log=$(SIM_CHECKS)/reset/$${view}_ready_$$ready.log; \
-	    if [ $$view = rtl ]; then sources="$(RTL) $(RTL_MODELS)"; else sources="$(GATE_MODELS) $(FINAL_NETLIST)"; fi; \
+	    if [ $$view = rtl ]; then sources="$(RESET_RTL) $(RTL_MODELS)"; else sources="$(GATE_MODELS) $(FINAL_NETLIST)"; fi; \
 	    $(call reset_run,$$log,$$sources,$$ready) || { tail -20 $$log; exit 1; }; \
 	    grep "^RESET PASS" $$log | sed "s/^/$$view: /"; \
 	  done; \
@@ -663,6 +664,21 @@ eco-views: eco
 
 eco-checks: eco-views
 	$(MAKE) own-checks bus-predict $(ECO_VARS)
+
+# The patched bench must fail on the frozen RTL at the cache attribute, and
+# with only the cache attribute patched at the invalidate's record
+ECO_BENCH_CASES := $(ECO_BUILD)/bench_cases
+ECO_BENCH       := $(addprefix $(ECO_COPY)/tb/,tbu_model.sv tbu_isolator.sv tbu_tb.sv)
+eco_bench_case   = $(call simulate,$(1),tbu_tb,$(RTL_MODELS) $(2) $(ECO_BENCH) +test=$(3) +period_ns=1.176)
+
+eco-bench-cases: eco-sources
+	rm -rf $(ECO_BENCH_CASES)
+	mkdir -p $(ECO_BENCH_CASES)
+	$(call eco_bench_case,$(ECO_BENCH_CASES)/frozen.log,$(BASE_RTL),walk) || true
+	grep -m 1 "^BENCH FAIL: cycle [0-9]*: axi_ar: expected .* cache 15 .* cache 2 " $(ECO_BENCH_CASES)/frozen.log
+	$(call eco_bench_case,$(ECO_BENCH_CASES)/cache_only.log,$(patsubst rtl/tbu_miss.sv,$(ECO_COPY)/rtl/tbu_miss.sv,$(BASE_RTL)),invalidate) || true
+	grep -m 1 "^BENCH FAIL: cycle [0-9]*: .*record" $(ECO_BENCH_CASES)/cache_only.log
+	! grep -q "cache 15" $(ECO_BENCH_CASES)/cache_only.log
 
 # Lock, design description and every bench run of the patched copy
 eco-bench: eco-sources
