@@ -135,7 +135,7 @@ proc move_pin {iterm net} {
 remove_fillers
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set start_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
 # Every start cell stays where it is and as it is
@@ -252,14 +252,14 @@ set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_cells $name]} continue
-  lassign [dict get $start_cells $name] location master
+  lassign [dict get $start_cells $name] location master status
   if {[$inst getLocation] ne $location} {
     incr moved
   }
   if {[[$inst getMaster] getName] ne $master} {
     incr resized
   }
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus $status
 }
 
 # ============================================================================
