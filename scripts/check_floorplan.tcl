@@ -351,12 +351,17 @@ check [expr {abs($clock_x - $middle) <= $dbu}] [format "clock pin: %.2f um from 
 
 # ---- Layers ------------------------------------------------------------------
 
+# A placed layout has no wires; a routed one, such as an ECO's, is decoded
+# path by path
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} {
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
       incr high
     }
   }
