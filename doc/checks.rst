@@ -25,7 +25,9 @@ with every register and memory word at X. They read the routed netlist and
 DEF as the layout flow left them and never start the flow, so ``make final``
 must have run before. The simulator and its options are set in
 ``tools/sim.mk``, with at most 6 threads, and all results are written under
-``build/checks``.
+``build/checks``. ``make eco-checks`` runs the same checks, and the other
+checks of the layout, on an ECO's netlist and DEF, with the patched RTL in
+the reset check and the results under ``build/eco1/checks``.
 
 The targets are listed below with their run times on the current netlist.
 

@@ -603,3 +603,88 @@ of the placed DEF and must fail on each: one IOTLB way turned by 90
 degrees (``tests/cases/macro_turned.sed``), ``desc_data[1]`` moved past
 bit 127 (``tests/cases/pin_bit_moved.sed``), and ``pri_valid`` moved to
 the east edge (``tests/cases/pin_group_moved.sed``).
+
+14. ECO stage
+=============
+
+A change to a released layout is made as an ECO. The released RTL, bench,
+constraints and flow stay as they are, so ``make final`` still rebuilds
+release 1.1's layout, and the change lives in a folder of its own under
+``eco/``: a patch of the RTL (``rtl.patch``), a patch of the bench and
+model (``bench.patch``) and the gate-level edits (``edits.tcl``). ``make
+eco`` applies both patches to a copy in ``build/eco1/source``, synthesizes
+the copy as the equivalence reference, and runs ``flow/eco.tcl`` on
+release 1.1's final database. The views and the project's checks of
+section 13 read the layout named by ``LAYOUT``, so ``make eco-views`` and
+``make eco-checks`` run them on the ECO's layout in ``build/eco1``. The
+next ECO needs a new folder, ``ECO=name`` on make's command line and a
+sign-off configuration of its own, but no new flow.
+
+The stage reads the final database with both corners, removes the
+fillers and locks every cell of the start. The edits run inside an
+incremental global route. They find their objects by query (a register by
+its RTL name, a port's driver, the net on a pin) and check what they
+assume about them, so an edit that meets another netlist stops with an
+error rather than wiring the wrong net. A new cell is placed at the middle
+of the cells that it joins and legalized into the free sites nearby.
+Design rules and setup are then repaired with every start cell and every
+untouched net under ``set_dont_touch``, so repair can only size the new
+cells and buffer the touched nets. The wires of every touched net are
+removed, an incremental global route gives them new guides, and the
+detailed route runs on the whole block, loading the other wires as they
+stand.
+
+Hold is timed on extracted parasitics. The new paths are repaired, under
+the same restriction, if their worst hold slack at FF is below 6 ps, the
+final-stage row of the table in section 9 (3.3 ps, plus 2 ps, rounded
+up), and the touched nets are then routed and extracted again. The stage
+writes the filled database, DEF, netlist and SPEF, the stage reports of
+section 12, and ``eco.rpt``, which lists every added cell and touched
+net, the start cells moved or resized, and the worst slack of the paths
+through the new cells.
+
+ECO 1 (release 1.2) has the edits below. They add no register, so no cell
+joins the clock tree or a scan chain. A new register would hang on the
+nearest leaf of the built tree and join the chain of its strip in the tree
+order of section 6; the stage has no step for that yet.
+
+=================================  ============================================
+Edit                               Cells and nets
+=================================  ============================================
+Cache attribute 4'b1111            The port buffers of ``axi_arcache[0]``,
+                                   ``[2]`` and ``[3]`` move from the
+                                   constant-0 net to the tie-high net of
+                                   bit 1. Metal only, no cell added or moved.
+Record flag                        One inverter on the QN of
+                                   ``u_tracker.u_release.read_record_q``.
+Invalidate target, bits 8 to 0     Per bit, one inverter on the QN of
+                                   ``u_ingress.port_body[i]``, beside it, and
+                                   one AO21 after the driver of lane 0's
+                                   ``pa[i]`` at the release stage, which
+                                   feeds the skid register and the output
+                                   register's select.
+Repair                             Nine buffers on the nine target wires,
+                                   which cross about 190 um of the die.
+=================================  ============================================
+
+The table gives the stage's own figures for ECO 1 beside those of the
+final stage it starts from (section 12), from ``make eco`` on 8 threads
+(run R25e, runs/r25_eco1.rst). The new paths are those through the added
+cells.
+
+==============================  ==============  ==============
+Figure                          Final stage     ECO 1
+==============================  ==============  ==============
+Worst setup slack, SS           +28.7 ps        +28.7 ps
+Worst hold slack, FF            +4.7 ps         +5.0 ps
+New paths, setup slack, SS                      +495.5 ps
+New paths, hold slack, FF                       +79.2 ps
+Cells added, moved, resized                     28, 0, 0
+Nets touched                                    49
+Hold cells added                                0
+Design area                     21,648 um2      21,650 um2
+Run time                        18 s            44 s
+==============================  ==============  ==============
+
+The edits and the repair touch no other path, and the worst hold end is
+still the results memory's write data of section 9.
