@@ -18,3 +18,22 @@ tbu,setup_slack_ns,0.03569
 tbu,synth_cells,73756
 tbu,timed_endpoints,67106
 tbu,wire_length_um,777854
+tbu_eco1,bench_conflict_translations_per_kcycle,3256
+tbu_eco1,bench_cycles,2060
+tbu_eco1,bench_hit_latency_cycles,9
+tbu_eco1,bench_miss_read_latency_cycles,20
+tbu_eco1,bench_miss_walk_latency_cycles,20
+tbu_eco1,bench_reissue_release_cycles,12
+tbu_eco1,bench_translations_per_kcycle,3977
+tbu_eco1,cell_area_um2,12573.9
+tbu_eco1,core_area_um2,37440.6
+tbu_eco1,die_area_um2,38304.2
+tbu_eco1,excepted_endpoints,0
+tbu_eco1,exceptions,2
+tbu_eco1,hold_slack_ns,0.004625
+tbu_eco1,period_ns,1.176
+tbu_eco1,power_mw,157.573
+tbu_eco1,setup_slack_ns,0.035679
+tbu_eco1,synth_cells,73196
+tbu_eco1,timed_endpoints,67106
+tbu_eco1,wire_length_um,779589
