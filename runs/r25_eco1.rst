@@ -135,11 +135,36 @@ nets and the reports of the stage are equal.
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL tbu_eco1 (not signed off): 30 passed; failed: record
 
-The table gives R25a's figures beside release 1.1's (R23). The memories'
+``make signoff SIGNOFF_JOBS=12 THREADS=8`` then ran from a clean clone
+of commit 86e9460 with an empty build folder (run R25, 114 min). It built
+release 1.1's layout, the ECO and both sets of views, and signed off both
+levels one after the other, recording their figures.
+
+.. code-block:: text
+
+   SIGNOFF PASS tbu: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF PASS tbu_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+   PASS  frozen       6 of 6 items passed, 573 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  clocks       10 of 10 items passed, 2403 s
+
+Lock has nothing to judge in a clone, which has no locked copy beside it;
+in the working checkout it passed at both levels. The project's own checks
+then passed on both layouts: the scan trace and shift of all 16 chains,
+the reset check on the RTL (patched for the ECO) and the netlist, the
+clock, flavour, bus, hand-off, timing view and floorplan checks, each
+after its bad case failed. The clean build's synthesized netlists, final
+DEFs, ECO netlist and ECO report equal the working checkout's byte for
+byte, and the ECO's pin files and abstract equal release 1.1's. The level
+``tbu`` gave R23's figures again (setup +35.7 ps, hold +4.4 ps at FF).
+The layout picture drawn from the ECO's DEF equals release 1.1's.
+
+The table gives R25's figures at ``tbu_eco1``, which equal R25a's,
+beside release 1.1's (R23). The memories'
 paths, power and drop rest on their typical-only views and are estimates.
 
 =====================================  ================  ================
-Figure                                 ECO 1 (R25a)      Release 1.1
+Figure                                 ECO 1 (R25)       Release 1.1
 =====================================  ================  ================
 Setup slack, SS, func                  +35.7 ps          +35.7 ps
 Hold slack, FF / TT / SS               +4.6 / +16.5 /    +4.4 / +15.0 /
