@@ -45,4 +45,5 @@ R24   release run         +35.7       0       +4.4             0    21648  73,75
 R25e  ECO stage           +28.7       0       +5.0   0         0    21650  73,784  r25_eco1.rst
 R25a  sign-off, tbu_eco1  +35.7       0       +4.6             0    21650  73,784  r25_eco1.rst
 R25   whole sign-off, 2   +35.7       0       +4.6             0    21650  73,784  r25_eco1.rst
+R26   release run, 2      +35.7       0       +4.6             0    21650  73,784  r26_release.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================

@@ -32,7 +32,10 @@ a frozen table against release 1.1's layout and goals of its own
 (signoff/tbu_eco1.toml). `make signoff` from a clean checkout of commit
 86e9460 gave SIGNOFF PASS at both levels, `tbu` and `tbu_eco1`, and
 the project's own checks passed on both layouts (run R25,
-runs/r25_eco1.rst). The hand-off views come from the ECO's layout.
+runs/r25_eco1.rst). The release run (`make release`, run R26,
+runs/r26_release.rst) gave SIGNOFF PASS at both levels with nothing open
+and every recorded figure equal to runs/signoff.csv. The hand-off views
+come from the ECO's layout, with release 1.1's pins and pin files.
 
 Release 1.1 (commit 991acd8, tag `release-1.1`, runs R23 and R24) builds
 from its tag, and `make final` on release 1.2 still gives its layout. It
