@@ -12,7 +12,11 @@ and the test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``). A second set of cases (S1 to S6) came later from a reading of
 the plan and the requirements; each is entered where it held. S7 came from
 the bench's retry-order case after the RTL freeze and changed the tracker
-(specification, section 10).
+(specification, section 10). E1 to E3 come from a review of ECO 1 (release
+1.2) by a reviewer who had no part in it and read the interface, the RTL
+patch and the gate-level edits. E1 is the hazard that the change rests
+on, which the reviewer worked through and found held; E2 and E3 are gaps
+in the bench, and no fault was found in the design.
 
 2. Findings
 ===========
@@ -64,4 +68,14 @@ S7     medium    Behind a full miss table, reissues race for     The reissue rou
                  each freed entry and the offer round robin      follows the miss table's accepts, and a held    rotation in every tracker bank)
                  moves on at every offer, so a few streams are   offer is given up at an accept.
                  served again and again.
+E1     medium    The record reads ctx and all from the port      ``desc_ready`` stays low from the invalidate's  ``test=invalidate`` (three invalidates sent
+                 register; a packet accepted before the record   acceptance until its record has transferred;    back to back); assertion
+                 leaves would put its own bits in the record.    an assertion holds the register's packet type.  ``a_inval_target_held``
+E2     medium    The record never passed the output skid or      None needed in the design; the bench holds      ``test=invalidate``, record behind the
+                 waited in the read stage in any bench run, so   ``out_ready`` low across a whole invalidate     skid (added after release 1.2)
+                 a record built only on the path into the        with two translations ahead of the record.
+                 output register would pass.
+E3     low       Invalidate packets in the bench have bits       None: the interface makes those bits zero, so   Not covered by the bench; equivalence of
+                 125:9 at zero, so a record that copied more     the bench may not set them.                     the netlist with the patched RTL, whose
+                 of the packet would pass.                                                                       record takes bits 8:0 alone
 =====  ========  ==============================================  ==============================================  ==========================================

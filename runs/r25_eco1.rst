@@ -217,7 +217,24 @@ Release        +213.8 ps   +226.8 ps   +13.0 ps
 Descriptor     +75.5 ps    +66.8 ps    -8.7 ps
 =============  ==========  ==========  ==========
 
-6. Not judged
+6. Review
+=========
+
+A reviewer with no part in the change read the interface, the patches and
+the edits and worked the invalidate sequence through reset, backpressure
+and back-to-back packets. No fault was found in the design. The bench had
+two gaps (doc/design_review.rst, E2 and E3): no run sent the record
+through the output skid or held it in the read stage, and invalidates
+never set their unused bits, which the interface requires to be zero.
+After release 1.2 the bench patch gained a case that holds ``out_ready``
+low for 862 cycles across an invalidate with two translations ahead of
+the record, and checks that the record leaves third with its fields. It
+fails on an RTL whose skid clears the record's pa, on which the earlier
+bench passed, and ``make eco-bench`` passes with it (lock, design and all
+twelve bench runs, 4 min 30 s). The whole sign-off of the level ran with
+the earlier bench.
+
+7. Not judged
 =============
 
 As in release 1.1: DRC judged 80 of the die's 400 windows, LVS traced

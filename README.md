@@ -146,6 +146,13 @@ Open, and stated wherever the figures are given:
 * The ECO stage adds gates and buffers but has no step yet that hangs a
   new register on a leaf of the tree and stitches it into its strip's
   scan chain; ECO 1 needs none (doc/flow.rst, section 14).
+* A review of ECO 1 found no design fault and two gaps in the bench
+  (doc/design_review.rst, E2 and E3). After release 1.2 the bench gained
+  a case that sends the record through the output skid (E2), which passes
+  `make eco-bench` and fails on a skid that drops the record's fields;
+  the level's whole sign-off has not run with it yet. Bits 125:9 of an
+  invalidate stay zero in the bench, as the interface demands, so a record
+  that copied more of the packet is caught only by equivalence (E3).
 * ECO 1 touches no bus net, so its layout gives R23's bus slacks again and
   is no new test of the bus plan's 50 ps tolerance.
 
