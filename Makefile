@@ -11,12 +11,15 @@ export THREADS
 DESIGN   := tbu
 SYNTH    := build/synth
 FLOW     := build/flow
-EQUIV    := build/flow/equivalence
+EQUIV    := $(FLOW)/equivalence
 
 BASE_RTL := rtl/tbu_pkg.sv $(filter-out rtl/tbu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL      ?= $(BASE_RTL)
 SDC      := constraints/$(DESIGN).sdc
-SETTINGS := flow/settings.tcl flow/libraries.tcl tools/tools.mk
+SETTINGS := flow/settings.tcl flow/libraries.tcl tools/tools.mk $(if $(GRADE),flow/grade_$(GRADE).tcl)
+
+# A speed grade's settings follow flow/settings.tcl where GRADE names one
+export GRADE
 
 # The layout that the views and the project's checks read, and the folders
 # of their results: release 1.1's final layout, or an ECO's (make eco-checks)
@@ -92,11 +95,12 @@ $(FLOW)/pdn/inputs.sha256: $(FLOW)/tapcell/$(DESIGN).odb flow/pdn.tcl $(SETTINGS
 $(FLOW)/pdn/$(DESIGN).odb: $(FLOW)/pdn/inputs.sha256
 	$(call layout,$(@D),flow/pdn.tcl)
 
-$(FLOW)/place/inputs.sha256: $(FLOW)/pdn/$(DESIGN).odb $(SDC) flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) FORCE
+$(FLOW)/place/inputs.sha256: $(FLOW)/pdn/$(DESIGN).odb $(SDC) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_HOOK) \
+  $(SETTINGS) FORCE
 	$(stamp)
 
 $(FLOW)/place/$(DESIGN).odb: $(FLOW)/place/inputs.sha256
-	$(call layout,$(@D),flow/place.tcl)
+	LAYOUT_HOOK=$(LAYOUT_HOOK) $(call layout,$(@D),flow/place.tcl)
 
 $(FLOW)/place/$(DESIGN).def $(FLOW)/place/$(DESIGN).v $(FLOW)/place/$(DESIGN).functional.v: $(FLOW)/place/$(DESIGN).odb
 
@@ -624,6 +628,70 @@ bus-predict:
 	  PREDICT_REPORT=$(PHYS)/bus_predict/predict.rpt LAYOUT_HOOK=$(LAYOUT_HOOK) \
 	  $(call layout,$(PHYS)/bus_predict,scripts/bus_predict.tcl)
 	cat $(PHYS)/bus_predict/predict.rpt
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+
+# A speed grade lays out release 1.2's function, the patched copy of the
+# ECO, at a period of its own, from synthesis on, in a build folder of its
+# own. Its settings, flow/grade_NAME.tcl, change what differs from
+# flow/settings.tcl; the flow's scripts are shared, and the released
+# layouts do not depend on a grade's settings.
+GRADE_NAME  ?= 950
+GRADE_BUILD := build/g$(GRADE_NAME)
+GRADE_FLOW  := $(GRADE_BUILD)/flow
+GRADE_LEVEL := $(DESIGN)_$(GRADE_NAME)
+
+# Settings under which the flow, the views and the checks make and read the
+# grade's layout
+GRADE_VARS = GRADE=$(GRADE_NAME) FLOW=$(GRADE_FLOW) SYNTH=$(GRADE_BUILD)/synth RTL="$(ECO_RTL)" \
+  LAYOUT=$(GRADE_FLOW)/final VIEWS=$(GRADE_BUILD)/views CHECKS=$(GRADE_BUILD)/checks \
+  PLACED=$(GRADE_FLOW)/place/$(DESIGN).def RESET_RTL="$(ECO_RTL)"
+
+.PHONY: grade grade-place grade-views grade-checks grade-ir grade-classes
+
+# The patched copy's description with the grade's clock
+$(GRADE_BUILD)/design.json: $(ECO_BUILD)/design.json flow/grade_$(GRADE_NAME).tcl
+	mkdir -p $(@D)
+	period=$$(echo 'source flow/settings.tcl; puts [expr {$$::env(TBU_PERIOD_PS) / 1000.0}]' | GRADE=$(GRADE_NAME) tclsh); \
+	python3 -c "import json,sys; d=json.load(open(sys.argv[1])); \
+	  [c.update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])) for c in d['clocks']]; \
+	  json.dump(d, open(sys.argv[3], 'w'), indent=2)" $< $$period $@
+
+# Synthesis of the patched copy and layout to the stream, at the grade's
+# period
+grade: eco-sources $(GRADE_BUILD)/design.json
+	$(MAKE) final $(GRADE_VARS)
+
+grade-place: eco-sources
+	$(MAKE) place $(GRADE_VARS)
+
+grade-views: grade
+	$(MAKE) views $(GRADE_VARS)
+
+grade-checks: grade-views
+	$(MAKE) own-checks bus-predict $(GRADE_VARS)
+
+# The flow's own drop analysis on the grade's final layout, with the
+# memory estimates as given and scaled to the grade's clock
+GRADE_MACRO_SCALE = $(shell echo 'source flow/settings.tcl; puts $$macro_power_scale' | GRADE=$(GRADE_NAME) tclsh)
+
+grade-ir: grade
+	$(MAKE) ir-final $(GRADE_VARS)
+	rm -rf $(GRADE_FLOW)/ir_final_scaled
+	mkdir -p $(GRADE_FLOW)/ir_final_scaled
+	GRADE=$(GRADE_NAME) IR_LAYOUT=final IR_MACRO_SCALE=$(GRADE_MACRO_SCALE) \
+	  openroad -exit -no_splash -threads $(THREADS) flow/ir.tcl > $(GRADE_FLOW)/ir_final_scaled/ir.log 2>&1 \
+	  || (tail -20 $(GRADE_FLOW)/ir_final_scaled/ir.log; exit 1)
+	cat $(GRADE_FLOW)/ir_final_scaled/$(DESIGN).rpt
+
+# Setup endpoints of the grade's final layout below zero, by class
+grade-classes:
+	mkdir -p $(GRADE_FLOW)/classes
+	GRADE=$(GRADE_NAME) CLASS_DATABASE=$(GRADE_FLOW)/final/$(DESIGN).odb CLASS_PARASITICS=$(GRADE_FLOW)/final/$(DESIGN).spef \
+	  CLASS_REPORT=$(GRADE_FLOW)/classes/classes.rpt $(call layout,$(GRADE_FLOW)/classes,scripts/slack_classes.tcl)
+	head -20 $(GRADE_FLOW)/classes/classes.rpt
 
 # ============================================================================
 # Sign-off

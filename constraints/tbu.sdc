@@ -19,7 +19,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Clock
 # ============================================================================
 
-set period [dict get {func 1176 shift 10000 layout 1176} $mode]
+# The functional period is that of the 850 MHz grade unless TBU_PERIOD_PS
+# gives another: a speed grade's settings set it for synthesis and layout,
+# and its sign-off level for the functional mode. Shift stays at 100 MHz.
+if {[info exists ::env(TBU_PERIOD_PS)]} {
+  set func_period $::env(TBU_PERIOD_PS)
+} else {
+  set func_period 1176
+}
+set period [dict get [list func $func_period shift 10000 layout $func_period] $mode]
 
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]

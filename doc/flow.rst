@@ -688,3 +688,98 @@ Run time                        18 s            44 s
 
 The edits and the repair touch no other path, and the worst hold end is
 still the results memory's write data of section 9.
+
+15. Speed grade of 950 MHz
+==========================
+
+The 950 MHz grade lays out release 1.2's function, the patched copy of
+ECO 1 (section 14), at 1.052 ns at SS in the same outline, with the same
+pins and pin order. The RTL and bench stay as they are; the grade is
+closed by synthesis and layout alone. Its settings are
+``flow/grade_950.tcl``, which ``flow/settings.tcl`` sources last when
+``GRADE=950``: the period (``TBU_PERIOD_PS``, which the constraints read,
+1176 ps by default), the build folder ``build/g950`` and the repairs. The
+stage scripts are shared, and every setting that the grade changes has
+the released value as its default, so ``make final`` and ``make eco``
+rebuild release 1.2's databases unchanged. ``make grade`` synthesizes the
+patched copy at the grade's period and runs the flow to the stream;
+``make grade-views``, ``grade-checks``, ``grade-ir`` and ``grade-classes``
+give its views, the project's checks, the drop analysis and the setup
+ends by class.
+
+15.1 Plan from the 850 MHz layout
+---------------------------------
+
+The plan was written from release 1.2's final layout timed at 1.052 ns,
+before the grade's first layout was read: ``scripts/slack_classes.tcl``
+on ``build/eco1/final`` with the slow corner alone and the functional
+mode, as sign-off times it. 2,667 endpoints fall below zero, in 11
+classes of start and end unit:
+
+==========================  ====  ========  ================================
+Class (start to end)        Ends  Worst     Worst path
+==========================  ====  ========  ================================
+Miss table, verdict         270   -95.3 ps  ``u_verdict.verdict[2]`` to
+to entry state                              ``g_entry[5].state[0]``
+Miss bus, crossbar to       709   -91.0 ps  ``g_pipe[3].completion[107]``
+miss table                                  to ``g_entry[15].state[2]``
+Expander to metadata        275   -89.1 ps  ``stage_progress[29]`` to
+memories                                    ``g_meta[2]`` write data
+Tracker                     639   -87.4 ps  ``g_stream[9].g_slot[10]``
+                                            state to ``writeback_index_q``
+Crossbar queues             215   -84.1 ps  ``g_queue[2]`` order to
+                                            ``g_pipe[1].lookup_entry``
+Port to ingress             1     -72.1 ps  ``desc_data[122]`` to
+                                            ``desc_ready``
+Lookup, expander to         112   -66.8 ps  ``lane_req[36]`` to
+crossbar                                    ``g_pipe[2].lookup_entry``
+Ingress to tracker          354   -58.2 ps  ``resolve[39]`` to slot state
+Descriptor bus, ingress     40    -54.4 ps  ``port_stream[3]`` to
+to expander                                 ``stage_desc[25]``
+Miss table to tracker       27    -25.3 ps  entry state to slot index
+Port to page requests       25    -15.7 ps  ``pri_ready`` to ``pri_data``
+==========================  ====  ========  ================================
+
+Read path by path, the late classes share three causes:
+
+* Slow flavours and weak gates. The worst paths run through 20 to 24
+  gates, almost all RVT and LVT of drive 1 (AO32, AO221, AND5, OR3), each
+  40 to 70 ps at SS. Synthesis had mapped for 1.176 ns, and the repairs
+  stopped at +28.7 ps (final stage), with 2.6 % of the cells SLVT. Fix:
+  synthesis at 1.052 ns, so that the logic is mapped and restructured for
+  the grade, and the setup repairs of every stage aiming at 1.052 ns with
+  the layout tool's higher effort. An SLVT cell is about a quarter faster
+  than its RVT twin at SS; the sign-off limit allows 32 % of the cells.
+  Expected: the 124 ps on the logic classes, using up to about 20 % SLVT.
+* Late capture clocks in the miss table. Both of its worst paths are
+  clocked 38 to 43 ps earlier at the entry registers than at their start
+  (232.6 and 235.2 ps against 270.6 and 278.7 ps), in a tree whose
+  register skew is 33.6 ps. Fix, if the first layout keeps it: skew spent
+  on purpose on late capture registers, within the tree's limits
+  (insertion at most 350 ps, skew at most 80 ps), stated with the result.
+  Expected: up to 30 ps on the miss table and the miss bus.
+* Heavy launch registers. The miss bus starts at crossbar completion
+  registers with 17 loads and 115 ps of slew (171 ps from clock to QN),
+  and the verdict registers drive 14 loads. Fix: sizing and buffering of
+  those fan-outs in the repairs, and repair on the extracted routes after
+  detailed routing, which the 850 MHz flow does not run (its final stage
+  only measures). Expected: 30 to 50 ps on the bus classes.
+
+The port paths keep their budgets in ps (530 ps outside for the
+descriptor stream), so ``desc_data[122]`` to ``desc_ready`` has 124 ps
+less inside the block; it is one path of a few gates, which the same
+flavour and sizing fixes reach. ``pri_ready`` to ``pri_data`` misses by
+15.7 ps and goes the same way.
+
+Limits that the plan keeps: SLVT at most 32 % of the cells, counted by
+``make vt-check`` on each layout; insertion at most 350 ps and skew at most
+80 ps, any skew on purpose stated; hold buffers at most 3,100. Power at
+950 MHz: the cells' dynamic part grows with the clock (about 15 mW of
+release 1.2's 157.6 mW at TT is cells), and leakage with the SLVT share,
+which the grade's records give beside release 1.2's. The drop reads
+2.75 % on VDD at 850 MHz, at the clock buffer of metadata memory 0, and
+grows about in proportion to the current: with the memory estimates
+scaled by 950/850 (5.59, 3.35 and 2.24 mW) it lies near 3 %. The grid is
+therefore planned from the grade's own drop map (``make grade-ir``,
+which runs the drop analysis with the estimates as given and scaled),
+where it is worst, not by widening every strap.

@@ -14,6 +14,7 @@ if {![info exists ::env(LAYOUT_HOOK)]} {
   error "LAYOUT_HOOK names no file of layout procs"
 }
 source $::env(LAYOUT_HOOK)
+layout_effort
 
 read_db $build/place/$design.odb
 source flow/corners.tcl
@@ -50,12 +51,11 @@ puts "cts: [llength $memory_pins] memory clock pins held back"
 set_wire_rc -clock -layer M5
 
 set clock_buffer BUFx12f_ASAP7_75t_L
-set max_skew     40
 
 clock_tree_synthesis \
   -root_buf $clock_buffer \
   -buf_list [list $clock_buffer BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L] \
-  -max_skew $max_skew
+  -max_skew $cts_max_skew {*}[useful_skew_options]
 
 # ---- Memory clock pins back on the tree --------------------------------------
 

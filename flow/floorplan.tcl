@@ -12,7 +12,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 source flow/libraries.tcl
-read_verilog build/synth/$design.v
+read_verilog $synth_netlist
 link_design $design
 read_sdc constraints/$design.sdc
 

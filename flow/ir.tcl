@@ -10,6 +10,14 @@ if {[info exists ::env(IR_LAYOUT)]} {
   set layout $::env(IR_LAYOUT)
 }
 set stage [expr {$layout eq "place" ? "ir" : "ir_$layout"}]
+
+# IR_MACRO_SCALE scales the macros' estimates below, as for a faster clock;
+# its results go to a folder of their own
+set macro_scale 1
+if {[info exists ::env(IR_MACRO_SCALE)]} {
+  set macro_scale $::env(IR_MACRO_SCALE)
+  append stage _scaled
+}
 file mkdir $build/$stage
 set_thread_count $threads
 
@@ -63,6 +71,9 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_watts $master]} {
     set watts [dict get $macro_watts $master]
+    if {$macro_scale != 1} {
+      set watts [expr {$watts * $macro_scale}]
+    }
     set_pdnsim_inst_power -inst [$inst getName] -power $watts
     set macro_total [expr {$macro_total + $watts}]
   }

@@ -7,6 +7,13 @@ set stage place
 file mkdir $build/$stage
 set_thread_count $threads
 
+# The layout tool's commands behind the flow's own procs
+if {![info exists ::env(LAYOUT_HOOK)]} {
+  error "LAYOUT_HOOK names no file of layout procs"
+}
+source $::env(LAYOUT_HOOK)
+layout_effort
+
 read_db $build/pdn/$design.odb
 source flow/libraries.tcl
 read_sdc constraints/$design.sdc

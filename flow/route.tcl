@@ -14,6 +14,7 @@ if {![info exists ::env(LAYOUT_HOOK)]} {
   error "LAYOUT_HOOK names no file of layout procs"
 }
 source $::env(LAYOUT_HOOK)
+layout_effort
 
 read_db $build/cts/$design.odb
 source flow/corners.tcl
@@ -73,6 +74,21 @@ detailed_route \
   -output_drc           $build/$stage/drc.rpt \
   -bottom_routing_layer $bottom_layer \
   -top_routing_layer    $top_layer
+
+# ---- Repair on extracted routes ---------------------------------------------
+
+# Where the settings ask for it, setup and hold are repaired on the
+# extracted routes, each round routed and extracted again with the final
+# stage's rules
+if {$routed_repair_rounds > 0} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
+  repair_routed $routed_repair_rounds $hold_margin_final [list -output_drc $build/$stage/drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+  set_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
+  stage_reports $build/$stage
+}
 
 check_antennas -report_file $build/$stage/antenna.rpt
 

@@ -7,6 +7,9 @@ set design  tbu
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set build   build/flow
 
+# The synthesized netlist that the floorplan reads
+set synth_netlist build/synth/$design.v
+
 # ============================================================================
 # Kit
 # ============================================================================
@@ -166,9 +169,18 @@ set layout_dont_use [lsearch -all -inline -not -regexp $dont_use {^(SDF|ICG)}]
 # Fan-out above this gets a buffer tree, scan_en among them
 set max_fanout 32
 
+# Effort of the layout tool's placement, repair and routing: normal, or
+# high, which works longer on late paths
+set layout_effort normal
+
 # ============================================================================
 # Clock tree
 # ============================================================================
+
+# Skew limit of the tree builder, in ps, and the skew that it may spend on
+# purpose on late data paths (0: none)
+set cts_max_skew    40
+set cts_useful_skew 0
 
 # Each memory's clock buffer hangs this many tree levels above the leaf
 # buffer of its nearest register, so that the memory is clocked ahead of
@@ -208,3 +220,23 @@ set buses {
 # Bus nets whose pins span at least this half perimeter, in um, take the
 # pair; shorter ones stay free
 set bus_haul_length 20.0
+
+# ============================================================================
+# Routed repair
+# ============================================================================
+
+# Rounds of setup and hold repair on the extracted routed layout, each
+# routed and extracted again (0: none); the hold margin is the final
+# stage's
+set routed_repair_rounds 0
+set hold_margin_final    6
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+
+# A speed grade's settings (flow/grade_GRADE.tcl) follow these and change
+# only what differs, such as the period, the build folder and the repairs
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source [file dirname [info script]]/grade_$::env(GRADE).tcl
+}
