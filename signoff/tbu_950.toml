@@ -1,0 +1,122 @@
+# ============================================================================
+# tbu_950.toml: sign-off of the 950 MHz speed grade of the tbu block
+# ============================================================================
+
+include = ["signoff/tbu.limits.toml", "signoff/tbu_sources.toml"]
+
+# Release 1.2's function: the patched copy of ECO 1 (make eco-sources), with
+# the grade's clock in its description (make grade)
+design  = "build/g950/design.json"
+
+# The patched copy synthesized at the grade's period is the equivalence
+# reference
+[files]
+synth = "build/g950/synth/tbu.v"
+def   = "build/g950/flow/final/tbu.def"
+gds   = "build/g950/flow/final/tbu.gds"
+
+# ---- Same slot as release 1.2 -------------------------------------------------
+
+# The grade is a new layout from synthesis on, in release 1.2's outline with
+# its ports, pins and pin order
+[frozen]
+start  = "build/eco1/final/tbu.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the 950 MHz grade takes release 1.2's slot: same outline, ports, pins and pin order"
+
+# 950 MHz at SS
+[[goal]]
+figure = "period_ns"
+max    = 1.052
+
+# ---- Modes ------------------------------------------------------------------
+
+# The functional mode at the grade's period; shift stays at 10 ns
+[[mode]]
+name = "func"
+sdc  = ["constraints/tbu.sdc"]
+vars = { TBU_PERIOD_PS = "1052" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tbu.sdc"]
+
+# ---- Macros -------------------------------------------------------------------
+
+# The kit's register-file models have other ports, so every macro uses the
+# project's own behavioural model
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+# ---- Structure ----------------------------------------------------------------
+
+# The leaf fetch is always one 16-byte beat of a normal, write-back,
+# allocating, privileged read (interface specification, port table)
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot"]
+reason = "fixed attributes of the single-beat leaf fetch: length 0, size 16 bytes, INCR, normal write-back read and write allocate, privileged"
+
+# Bits 121 to 103 belong to no field of any descriptor port packet, and
+# must be zero (interface specification, section 3)
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[103]", "desc_data[104]", "desc_data[105]",
+          "desc_data[106]", "desc_data[107]", "desc_data[108]",
+          "desc_data[109]", "desc_data[110]", "desc_data[111]",
+          "desc_data[112]", "desc_data[113]", "desc_data[114]",
+          "desc_data[115]", "desc_data[116]", "desc_data[117]",
+          "desc_data[118]", "desc_data[119]", "desc_data[120]",
+          "desc_data[121]"]
+reason = "no packet type has a field in bits 121 to 103 of the descriptor port"
+
+# A leaf descriptor uses bits 2 to 0 and 39 to 12 of its 64-bit half; the
+# others are ignored (interface specification, section 5.1). The read is
+# one beat, so the last-beat flag is always 1.
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rlast",
+          "axi_rdata[3]", "axi_rdata[4]", "axi_rdata[5]", "axi_rdata[6]",
+          "axi_rdata[7]", "axi_rdata[8]", "axi_rdata[9]", "axi_rdata[10]",
+          "axi_rdata[11]", "axi_rdata[40]", "axi_rdata[41]", "axi_rdata[42]",
+          "axi_rdata[43]", "axi_rdata[44]", "axi_rdata[45]", "axi_rdata[46]",
+          "axi_rdata[47]", "axi_rdata[48]", "axi_rdata[49]", "axi_rdata[50]",
+          "axi_rdata[51]", "axi_rdata[52]", "axi_rdata[53]", "axi_rdata[54]",
+          "axi_rdata[55]", "axi_rdata[56]", "axi_rdata[57]", "axi_rdata[58]",
+          "axi_rdata[59]", "axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]",
+          "axi_rdata[63]", "axi_rdata[67]", "axi_rdata[68]", "axi_rdata[69]",
+          "axi_rdata[70]", "axi_rdata[71]", "axi_rdata[72]", "axi_rdata[73]",
+          "axi_rdata[74]", "axi_rdata[75]", "axi_rdata[104]",
+          "axi_rdata[105]", "axi_rdata[106]", "axi_rdata[107]",
+          "axi_rdata[108]", "axi_rdata[109]", "axi_rdata[110]",
+          "axi_rdata[111]", "axi_rdata[112]", "axi_rdata[113]",
+          "axi_rdata[114]", "axi_rdata[115]", "axi_rdata[116]",
+          "axi_rdata[117]", "axi_rdata[118]", "axi_rdata[119]",
+          "axi_rdata[120]", "axi_rdata[121]", "axi_rdata[122]",
+          "axi_rdata[123]", "axi_rdata[124]", "axi_rdata[125]",
+          "axi_rdata[126]", "axi_rdata[127]"]
+reason = "the leaf descriptor's ignored bits in each half of the read data, and the last-beat flag of a single-beat read"
+
+# ---- Scan ---------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+
+# ---- Hand-off views -----------------------------------------------------------
+
+# The grade keeps release 1.2's pins, so its views give the same pin files
+[[rebuilt]]
+committed = "doc/tbu_pins_*.csv"
+built     = "build/g950/views/tbu/tbu_pins_*.csv"
