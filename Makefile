@@ -733,11 +733,17 @@ eco-views: eco
 eco-checks: eco-views
 	$(MAKE) own-checks bus-predict $(ECO_VARS)
 
-# The patched bench must fail on the frozen RTL at the cache attribute, and
-# with only the cache attribute patched at the invalidate's record
+# The patched bench must fail on the frozen RTL at the cache attribute, with
+# only the cache attribute patched at the invalidate's record, and on eight
+# copies of the patched RTL that break the record in one way each
 ECO_BENCH_CASES := $(ECO_BUILD)/bench_cases
 ECO_BENCH       := $(addprefix $(ECO_COPY)/tb/,tbu_model.sv tbu_isolator.sv tbu_tb.sv)
 eco_bench_case   = $(call simulate,$(1),tbu_tb,$(RTL_MODELS) $(2) $(ECO_BENCH) +test=$(3) +period_ns=1.176)
+
+# Broken records
+ECO_INGRESS     := $(ECO_COPY)/rtl/tbu_ingress.sv
+ECO_RELEASE     := $(ECO_COPY)/rtl/tbu_tracker_release.sv
+ECO_RECORD_FAIL := ^BENCH FAIL: cycle [0-9]*: out lane 0: invalidate-complete record, expected pa
 
 eco-bench-cases: eco-sources
 	rm -rf $(ECO_BENCH_CASES)
@@ -747,6 +753,46 @@ eco-bench-cases: eco-sources
 	$(call eco_bench_case,$(ECO_BENCH_CASES)/cache_only.log,$(patsubst rtl/tbu_miss.sv,$(ECO_COPY)/rtl/tbu_miss.sv,$(BASE_RTL)),invalidate) || true
 	grep -m 1 "^BENCH FAIL: cycle [0-9]*: .*record" $(ECO_BENCH_CASES)/cache_only.log
 	! grep -q "cache 15" $(ECO_BENCH_CASES)/cache_only.log
+	mkdir -p $(ECO_BENCH_CASES)/ctx_dropped
+	sed -f tests/cases/record_ctx_dropped.sed $(ECO_INGRESS) > $(ECO_BENCH_CASES)/ctx_dropped/tbu_ingress.sv
+	! cmp -s $(ECO_INGRESS) $(ECO_BENCH_CASES)/ctx_dropped/tbu_ingress.sv
+	$(call eco_bench_case,$(ECO_BENCH_CASES)/ctx_dropped.log,$(patsubst $(ECO_INGRESS),$(ECO_BENCH_CASES)/ctx_dropped/tbu_ingress.sv,$(ECO_RTL)),invalidate) || true
+	grep -m 1 "$(ECO_RECORD_FAIL) 0x000000015a (ctx 0x5a all 1) and every other field zero, seen pa 0x0000000100 stream 0 tag 0x00 last 0 more 0 len 0 reserved 0x000$$" $(ECO_BENCH_CASES)/ctx_dropped.log
+	mkdir -p $(ECO_BENCH_CASES)/all_dropped
+	sed -f tests/cases/record_all_dropped.sed $(ECO_INGRESS) > $(ECO_BENCH_CASES)/all_dropped/tbu_ingress.sv
+	! cmp -s $(ECO_INGRESS) $(ECO_BENCH_CASES)/all_dropped/tbu_ingress.sv
+	$(call eco_bench_case,$(ECO_BENCH_CASES)/all_dropped.log,$(patsubst $(ECO_INGRESS),$(ECO_BENCH_CASES)/all_dropped/tbu_ingress.sv,$(ECO_RTL)),invalidate) || true
+	grep -m 1 "$(ECO_RECORD_FAIL) 0x000000015a (ctx 0x5a all 1) and every other field zero, seen pa 0x000000005a stream 0 tag 0x00 last 0 more 0 len 0 reserved 0x000$$" $(ECO_BENCH_CASES)/all_dropped.log
+	mkdir -p $(ECO_BENCH_CASES)/all_swapped
+	sed -f tests/cases/record_all_swapped.sed $(ECO_INGRESS) > $(ECO_BENCH_CASES)/all_swapped/tbu_ingress.sv
+	! cmp -s $(ECO_INGRESS) $(ECO_BENCH_CASES)/all_swapped/tbu_ingress.sv
+	$(call eco_bench_case,$(ECO_BENCH_CASES)/all_swapped.log,$(patsubst $(ECO_INGRESS),$(ECO_BENCH_CASES)/all_swapped/tbu_ingress.sv,$(ECO_RTL)),invalidate) || true
+	grep -m 1 "$(ECO_RECORD_FAIL) 0x000000015a (ctx 0x5a all 1) and every other field zero, seen pa 0x00000000da stream 0 tag 0x00 last 0 more 0 len 0 reserved 0x000$$" $(ECO_BENCH_CASES)/all_swapped.log
+	mkdir -p $(ECO_BENCH_CASES)/ctx_live
+	sed -f tests/cases/record_ctx_live.sed $(ECO_INGRESS) > $(ECO_BENCH_CASES)/ctx_live/tbu_ingress.sv
+	! cmp -s $(ECO_INGRESS) $(ECO_BENCH_CASES)/ctx_live/tbu_ingress.sv
+	$(call eco_bench_case,$(ECO_BENCH_CASES)/ctx_live.log,$(patsubst $(ECO_INGRESS),$(ECO_BENCH_CASES)/ctx_live/tbu_ingress.sv,$(ECO_RTL)),invalidate) || true
+	grep -m 1 "$(ECO_RECORD_FAIL) 0x00000000c3 (ctx 0xc3 all 0) and every other field zero, seen pa 0x000000013c stream 0 tag 0x00 last 0 more 0 len 0 reserved 0x000$$" $(ECO_BENCH_CASES)/ctx_live.log
+	mkdir -p $(ECO_BENCH_CASES)/first_kept
+	sed -f tests/cases/record_first_kept.sed $(ECO_INGRESS) > $(ECO_BENCH_CASES)/first_kept/tbu_ingress.sv
+	! cmp -s $(ECO_INGRESS) $(ECO_BENCH_CASES)/first_kept/tbu_ingress.sv
+	$(call eco_bench_case,$(ECO_BENCH_CASES)/first_kept.log,$(patsubst $(ECO_INGRESS),$(ECO_BENCH_CASES)/first_kept/tbu_ingress.sv,$(ECO_RTL)),invalidate) || true
+	grep -m 1 "$(ECO_RECORD_FAIL) 0x00000000a5 (ctx 0xa5 all 0) and every other field zero, seen pa 0x0000000007 stream 0 tag 0x00 last 0 more 0 len 0 reserved 0x000$$" $(ECO_BENCH_CASES)/first_kept.log
+	mkdir -p $(ECO_BENCH_CASES)/previous_kept
+	sed -f tests/cases/record_previous_kept.sed $(ECO_INGRESS) > $(ECO_BENCH_CASES)/previous_kept/tbu_ingress.sv
+	! cmp -s $(ECO_INGRESS) $(ECO_BENCH_CASES)/previous_kept/tbu_ingress.sv
+	$(call eco_bench_case,$(ECO_BENCH_CASES)/previous_kept.log,$(patsubst $(ECO_INGRESS),$(ECO_BENCH_CASES)/previous_kept/tbu_ingress.sv,$(ECO_RTL)),invalidate) || true
+	grep -m 1 "$(ECO_RECORD_FAIL) 0x000000013c (ctx 0x3c all 1) and every other field zero, seen pa 0x00000001c3 stream 0 tag 0x00 last 0 more 0 len 0 reserved 0x000$$" $(ECO_BENCH_CASES)/previous_kept.log
+	mkdir -p $(ECO_BENCH_CASES)/length_set
+	sed -f tests/cases/record_length_set.sed $(ECO_RELEASE) > $(ECO_BENCH_CASES)/length_set/tbu_tracker_release.sv
+	! cmp -s $(ECO_RELEASE) $(ECO_BENCH_CASES)/length_set/tbu_tracker_release.sv
+	$(call eco_bench_case,$(ECO_BENCH_CASES)/length_set.log,$(patsubst $(ECO_RELEASE),$(ECO_BENCH_CASES)/length_set/tbu_tracker_release.sv,$(ECO_RTL)),invalidate) || true
+	grep -m 1 "$(ECO_RECORD_FAIL) 0x0000000007 (ctx 0x07 all 0) and every other field zero, seen pa 0x0000000007 stream 0 tag 0x00 last 0 more 0 len 1 reserved 0x000$$" $(ECO_BENCH_CASES)/length_set.log
+	mkdir -p $(ECO_BENCH_CASES)/pa_bit_set
+	sed -f tests/cases/record_pa_bit_set.sed $(ECO_RELEASE) > $(ECO_BENCH_CASES)/pa_bit_set/tbu_tracker_release.sv
+	! cmp -s $(ECO_RELEASE) $(ECO_BENCH_CASES)/pa_bit_set/tbu_tracker_release.sv
+	$(call eco_bench_case,$(ECO_BENCH_CASES)/pa_bit_set.log,$(patsubst $(ECO_RELEASE),$(ECO_BENCH_CASES)/pa_bit_set/tbu_tracker_release.sv,$(ECO_RTL)),invalidate) || true
+	grep -m 1 "$(ECO_RECORD_FAIL) 0x0000000007 (ctx 0x07 all 0) and every other field zero, seen pa 0x0000000207 stream 0 tag 0x00 last 0 more 0 len 0 reserved 0x000$$" $(ECO_BENCH_CASES)/pa_bit_set.log
 
 # Lock, design description and every bench run of the patched copy
 eco-bench: eco-sources
