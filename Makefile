@@ -598,8 +598,10 @@ vt-check:
 # ---- Bus plan ----------------------------------------------------------------
 
 # Copies of the plan with one width and with one bus's layer pair changed
-# must fail
-BUS_CASES := width layers
+# must fail. The plan's first bus table holds the 850 MHz layout, its
+# second the 950 MHz grade's.
+BUS_CASES      := width layers
+BUS_PLAN_TABLE ?= 1
 
 bus-check:
 	rm -rf $(PHYS)/bus_case
@@ -608,13 +610,13 @@ bus-check:
 	  sed -f tests/cases/bus_plan_$$case.sed doc/bus_plan.rst > $(PHYS)/bus_case/bus_plan_$$case.rst; \
 	  ! cmp -s doc/bus_plan.rst $(PHYS)/bus_case/bus_plan_$$case.rst || { echo "bus-check: case $$case changes nothing"; exit 1; }; \
 	done
-	! $(ROUTED) CHECK_PLAN=$(PHYS)/bus_case/bus_plan_width.rst CHECK_REPORT=$(PHYS)/bus_case/width.rpt \
+	! $(ROUTED) CHECK_PLAN=$(PHYS)/bus_case/bus_plan_width.rst CHECK_PLAN_TABLE=$(BUS_PLAN_TABLE) CHECK_REPORT=$(PHYS)/bus_case/width.rpt \
 	  $(call layout,$(PHYS)/bus_case,scripts/check_buses.tcl)
 	grep "^FAIL  Lookup: width" $(PHYS)/bus_case/width.rpt
-	! $(ROUTED) CHECK_PLAN=$(PHYS)/bus_case/bus_plan_layers.rst CHECK_REPORT=$(PHYS)/bus_case/layers.rpt \
+	! $(ROUTED) CHECK_PLAN=$(PHYS)/bus_case/bus_plan_layers.rst CHECK_PLAN_TABLE=$(BUS_PLAN_TABLE) CHECK_REPORT=$(PHYS)/bus_case/layers.rpt \
 	  $(call layout,$(PHYS)/bus_case,scripts/check_buses.tcl)
 	grep "^FAIL  Result: .* long-haul wire on M4 M5" $(PHYS)/bus_case/layers.rpt
-	$(ROUTED) CHECK_PLAN=doc/bus_plan.rst CHECK_REPORT=$(PHYS)/bus/buses.rpt \
+	$(ROUTED) CHECK_PLAN=doc/bus_plan.rst CHECK_PLAN_TABLE=$(BUS_PLAN_TABLE) CHECK_REPORT=$(PHYS)/bus/buses.rpt \
 	  $(call layout,$(PHYS)/bus,scripts/check_buses.tcl) || (cat $(PHYS)/bus/buses.rpt; exit 1)
 	cat $(PHYS)/bus/buses.rpt
 
@@ -647,7 +649,7 @@ GRADE_LEVEL := $(DESIGN)_$(GRADE_NAME)
 # grade's layout
 GRADE_VARS = GRADE=$(GRADE_NAME) FLOW=$(GRADE_FLOW) SYNTH=$(GRADE_BUILD)/synth RTL="$(ECO_RTL)" \
   LAYOUT=$(GRADE_FLOW)/final VIEWS=$(GRADE_BUILD)/views CHECKS=$(GRADE_BUILD)/checks \
-  PLACED=$(GRADE_FLOW)/place/$(DESIGN).def RESET_RTL="$(ECO_RTL)"
+  PLACED=$(GRADE_FLOW)/place/$(DESIGN).def RESET_RTL="$(ECO_RTL)" BUS_PLAN_TABLE=2
 
 .PHONY: grade grade-place grade-views grade-checks grade-ir grade-classes
 

@@ -486,3 +486,42 @@ in the flow's layout, against 24 ps with the pairs alone, although its
 nets are the same in both. The hold repair put three more buffers on the
 source net of ``comp_valid[2]`` ahead of its branches, and the worst
 completion path runs through them.
+
+9. The 950 MHz grade
+====================
+
+The 950 MHz grade (``doc/flow.rst``, section 15) keeps the buses, their
+pairs and the flow of section 7, and its layout is built anew at
+1.052 ns. Its plan below is the second bus table of this document, which
+``make grade-checks`` holds the grade's final layout to
+(``CHECK_PLAN_TABLE=2``). The planned slack comes from the prediction of
+section 5 on the grade's clock tree database of its first layout, run
+R27 (runs/r27_grade_950.rst), written down before the routed result, with
+the tolerance of 50 ps. The widths are those of the patched copy, whose
+buses are release 1.2's.
+
+===========  =====  ========  ======  ========  =========  ===========
+Bus          Width  Stations  Layers  Spacing   Repeaters  Slack at SS
+===========  =====  ========  ======  ========  =========  ===========
+Lookup       156    0         M6 M7   187 um    0          +480 ps
+Result       124    0         M6 M7   187 um    0          +340 ps
+Completion   264    0         M6 M7   187 um    0          +30 ps
+Miss         192    0         M6 M7   187 um    0          +0 ps
+Fill         276    0         M6 M7   187 um    0          +200 ps
+Release      292    0         M4 M5   139 um    0          +120 ps
+Descriptor   254    0         M6 M7   187 um    0          +0 ps
+===========  =====  ========  ======  ========  =========  ===========
+
+The grade's prediction, in ps at SS and 1.052 ns:
+
+===========  ========  =========  ======  ======  =====  =====  =========
+Bus          Placed    Repeaters  Layers  Detour  Vias   Hold   Predicted
+===========  ========  =========  ======  ======  =====  =====  =========
+Lookup       +530.4    0.0        0.0     0.0     0.0    0.0    +530.4
+Result       +355.5    +37.8      +9.9    -10.4   0.0    0.0    +392.7
+Completion   +84.5     +7.1       +0.3    -8.0    0.0    0.0    +84.0
+Miss         +24.2     -5.5       +4.7    -12.9   0.0    0.0    +10.4
+Fill         +253.5    0.0        0.0     0.0     0.0    0.0    +253.5
+Release      +172.7    -4.9       +0.4    +2.2    -0.1   0.0    +170.4
+Descriptor   +38.7     0.0        0.0     0.0     0.0    0.0    +38.7
+===========  ========  =========  ======  ======  =====  =====  =========

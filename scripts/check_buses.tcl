@@ -257,10 +257,13 @@ say ""
 # The table of the plan whose header holds Width and Stations. Columns are
 # cut at the rules, and a row with an empty first column continues the one
 # above it.
-proc plan_table {file} {
+# The plan's bus tables are counted from 1: the first holds the 850 MHz
+# layout, the second the 950 MHz grade's (CHECK_PLAN_TABLE)
+proc plan_table {file {wanted 1}} {
   set lines [split [read [set channel [open $file]]] "\n"]
   close $channel
   set rules {}
+  set seen  0
   for {set index 0} {$index < [llength $lines]} {incr index} {
     if {[regexp {^=+( +=+)+ *$} [lindex $lines $index]]} {
       lappend rules $index
@@ -278,7 +281,7 @@ proc plan_table {file} {
       lappend cut [list [lindex $starts $index] $end]
     }
     set header [lmap range $cut { string trim [string range [lindex $lines $top+1] {*}$range] }]
-    if {"Width" ni $header || "Stations" ni $header} continue
+    if {"Width" ni $header || "Stations" ni $header || "Layers" ni $header || [incr seen] < $wanted} continue
     set rows {}
     for {set index [expr {$under + 1}]} {$index < $bottom} {incr index} {
       set cells [lmap range $cut { string trim [string range [lindex $lines $index] {*}$range] }]
@@ -305,7 +308,8 @@ proc check {ok message} {
   }
 }
 
-lassign [plan_table $::env(CHECK_PLAN)] header rows
+set plan_table [expr {[info exists ::env(CHECK_PLAN_TABLE)] ? $::env(CHECK_PLAN_TABLE) : 1}]
+lassign [plan_table $::env(CHECK_PLAN) $plan_table] header rows
 foreach column {Width Stations Layers Repeaters Slack*} {
   if {[lsearch -glob $header $column] < 0} {
     error "check_buses: the plan's table has no column $column"
