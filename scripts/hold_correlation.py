@@ -39,7 +39,8 @@ def read_flow(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", nargs="+", required=True)
-    parser.add_argument("--flow", nargs="+", required=True, metavar="NAME=TSV")
+    parser.add_argument("--flow", nargs="+", required=True, metavar="NAME=TSV[@LOW,HIGH]",
+                        help="a stage's estimates, and the band of estimates that its repair sets")
     parser.add_argument("--window", type=float, default=30.0,
                         help="endpoints whose sign-off slack is below this, in ps")
     args = parser.parse_args()
@@ -48,6 +49,12 @@ def main():
     print(f"{'estimate':14s} {'class':22s} {'endpoints':>9s} {'mean':>7s} {'worst':>7s} {'missing':>7s}")
     for item in args.flow:
         name, path = item.split("=", 1)
+        band = None
+        if "@" in path:
+            path, limits = path.split("@", 1)
+            band = tuple(float(limit) for limit in limits.split(","))
+            if len(band) != 2 or band[0] > band[1]:
+                sys.exit(f"hold_correlation: {item}: the band of ends set must be LOW,HIGH")
         flow = read_flow(path)
         differences = defaultdict(list)
         missing = 0
@@ -60,9 +67,15 @@ def main():
             kind, estimate = flow[endpoint]
             differences[kind].append(estimate - value)
             differences["all"].append(estimate - value)
+            # Ends that a repair to the stage's margin sets: its estimate
+            # lies in the band just above the margin
+            if band and band[0] <= estimate <= band[1]:
+                differences["ends set"].append(estimate - value)
         if not differences["all"]:
             sys.exit(f"hold_correlation: no common endpoints for {name}")
-        for kind in sorted(differences, key=lambda k: (k == "all", k)):
+        if band and not differences["ends set"]:
+            sys.exit(f"hold_correlation: no end of {name} lies in its band {band[0]:g} to {band[1]:g} ps")
+        for kind in sorted(differences, key=lambda k: (k in ("all", "ends set"), k)):
             values = differences[kind]
             print(f"{name:14s} {kind:22s} {len(values):9d} {sum(values) / len(values):+7.1f} {max(values):+7.1f}"
                   f" {missing if kind == 'all' else '':>7}")
