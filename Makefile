@@ -462,7 +462,7 @@ reset-trace:
 	tail -n 1 $(RESET_TRACE_LOG)
 
 # The test command of the README and of CI
-test: bench check-lanes bench-cases ci-flow equivalence early check-floorplan eco-bench
+test: validate bench check-lanes bench-cases ci-flow equivalence early check-floorplan eco-bench
 
 # ============================================================================
 # Scan and reset simulation
@@ -701,26 +701,44 @@ grade-classes:
 
 .PHONY: signoff
 
-# The hand-off views and the whole sign-off of the final layout, whose
-# figures go to runs/signoff.csv, then the project's own checks of what it
-# does not measure
+# The hand-off views and the whole sign-off of the three levels, then the
+# project's own checks of what sign-off does not measure. The released
+# levels run one after the other beside the grade's level, two at a time,
+# which the machine's memory allows. Their figures are release 1.2's, which
+# their record check compares with runs/signoff.csv; the grade's level
+# records its own, so that one run alone writes the file.
 SIGNOFF_JOBS ?= 8
+LEVEL_LOG    := build/signoff/$(GRADE_LEVEL).log
 
-signoff: views eco-views
+signoff: views eco-views grade-views
+	mkdir -p $(dir $(LEVEL_LOG))
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/$(GRADE_LEVEL).toml -j $(SIGNOFF_JOBS) --record > $(LEVEL_LOG) 2>&1 & grade=$$!; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) || status=1; \
+	wait $$grade || status=1; \
+	cat $(LEVEL_LOG); \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) grade-checks grade-ir || status=1; \
 	exit $$status
 
 # The release run compares its figures with runs/signoff.csv and allows
-# nothing open, at both levels
-release: views eco-views
+# nothing open, at the three levels
+release: views eco-views grade-views
+	mkdir -p $(dir $(LEVEL_LOG))
 	status=0; \
+	signoff run signoff/$(GRADE_LEVEL).toml -j $(SIGNOFF_JOBS) --release > $(LEVEL_LOG) 2>&1 & grade=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release || status=1; \
 	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) --release || status=1; \
+	wait $$grade || status=1; \
+	cat $(LEVEL_LOG); \
 	exit $$status
+
+# The configurations of the three levels, read without running a check
+.PHONY: validate
+validate:
+	for level in $(DESIGN) $(ECO_LEVEL) $(GRADE_LEVEL); do signoff validate signoff/$$level.toml || exit 1; done
 
 # ---- ECO level -----------------------------------------------------------------
 
