@@ -295,8 +295,8 @@ Descriptor   +75.5     0.0        0.0     0.0     0.0    0.0    +75.5      +66.8
 ===========  ========  =========  ======  ======  =====  =====  =========  ========  ======  ========
 
 In R23 the result bus fell 43.5 ps short of its prediction, the most of
-any bus in either layout, and the fill bus 39.3 ps. Neither shortfall is
-traced to a term yet. The least hold slack on the kept paths' bus nets is
+any bus in either layout, and the fill bus 39.3 ps. Both shortfalls are
+traced below (section 5.5). The least hold slack on the kept paths' bus nets is
 +13.7 ps (descriptor), above the margin, so the hold term is zero.
 
 All figures are in ps. In R17 the result bus gains most, because its worst path
@@ -335,6 +335,49 @@ followed from that loss is replaced by the terms above.
 No bus needs a station. The longest transport, 82 ps on the result bus,
 is 7.2 % of the budget, and every bus path meets the cycle with its logic
 at placement, so the tenth cycle that the hit latency allows stays free.
+
+5.5 Shortfalls of R23
+---------------------
+
+``scripts/bus_shortfall.tcl`` times the predicted and the routed end of a
+bus in both databases, the tree stage's with the prediction's set-up and
+the final one with its extracted parasitics, and books the change in slack
+stage by stage: clocks, setup time, cells resized or added, long-haul bus
+stages, other bus stages and stages past the first gate. The parasitics
+are read a second time with the coupling capacitance grounded, which
+splits each wire's change into its own share and its neighbours'. The
+script stops if its rebuilt prediction or routed slack differs from the
+reports, or if the terms do not add up. On R23's layout (run R27,
+runs/r27_grade_950.rst, section 7) the two shortfalls come out as below,
+in ps, along the routed worst ends.
+
+===================================  ============  ============
+Term                                 Result bus    Fill bus
+===================================  ============  ============
+Launch clock                         +4.4          -0.5
+Capture clock and pessimism          -8.1          -1.3
+Setup time                           -6.2          -0.5
+Cells resized by the repairs         0.0           -18.2
+Long-haul bus stages                 -16.2         0.0
+Other bus stages                     -0.2          0.0
+Stages past the first gate           -21.7         -36.8
+Other start or end than predicted    +4.6          +18.2
+Total                                -43.5         -39.2
+===================================  ============  ============
+
+The result bus loses most to its neighbours. Its path starts at an
+SDFHx1, whose output keeps an INVx1 pair because the wire between the two
+inverters is only 12.9 um, and ends through an INVx1 on a 41 um net past
+the first gate. These weak drivers see 6.3, 9.9 and 9.6 fF routed against
+5.8, 7.8 and 7.6 fF estimated, about half of it coupling, and the slower
+data edge costs 6.2 ps more setup time. The fill path has no long-haul
+stage. Its OR2 drives a 106.5 um net past the first gate, which takes no
+pair, and its load grew from 20.2 to 25.6 fF. The setup repair on global
+routes also swapped the source flop and both bus inverters from SLVT to
+LVT (about 45 ps) and upsized the OR2 (about 26 ps back). Each wire's own
+share comes out as a gain and its coupling as a loss, because the average
+estimate already holds an average neighbour. The two cannot be told apart
+further, nor can the slew that one stage hands to the next.
 
 6. Plan
 =======
@@ -525,3 +568,24 @@ Fill         +253.5    0.0        0.0     0.0     0.0    0.0    +253.5
 Release      +172.7    -4.9       +0.4    +2.2    -0.1   0.0    +170.4
 Descriptor   +38.7     0.0        0.0     0.0     0.0    0.0    +38.7
 ===========  ========  =========  ======  ======  =====  =====  =========
+
+The routed slack below is that of ``make grade-checks`` (the bus check) on
+the grade's final layout of R27, beside the prediction. It is the first
+layout that the tolerance was not fitted to. Every routed slack lies above
+its floor, and the largest shortfall below the prediction is 10.2 ps, on
+the result bus, well inside the 50 ps, so the tolerance stands. The
+grade's routing stage repairs setup and hold again on the extracted
+routes, which the prediction does not model, and most buses come out
+above it.
+
+===========  =========  =========  ========  ========  ==========  =========
+Bus          Predicted  Floor      Routed    Error     On pair     Repeaters
+===========  =========  =========  ========  ========  ==========  =========
+Lookup       +530.4     +480 ps    +535.9    +5.5      99.0 %      0
+Result       +392.7     +340 ps    +382.5    -10.2     99.3 %      3
+Completion   +84.0      +30 ps     +94.4     +10.4     97.8 %      1
+Miss         +10.4      +0 ps      +39.0     +28.6     92.7 %      2
+Fill         +253.5     +200 ps    +284.7    +31.2     98.9 %      0
+Release      +170.4     +120 ps    +181.4    +11.0     99.9 %      0
+Descriptor   +38.7      +0 ps      +75.6     +36.9     96.9 %      0
+===========  =========  =========  ========  ========  ==========  =========
