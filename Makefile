@@ -651,7 +651,7 @@ GRADE_VARS = GRADE=$(GRADE_NAME) FLOW=$(GRADE_FLOW) SYNTH=$(GRADE_BUILD)/synth R
   LAYOUT=$(GRADE_FLOW)/final VIEWS=$(GRADE_BUILD)/views CHECKS=$(GRADE_BUILD)/checks \
   PLACED=$(GRADE_FLOW)/place/$(DESIGN).def RESET_RTL="$(ECO_RTL)" BUS_PLAN_TABLE=2
 
-.PHONY: grade grade-place grade-views grade-checks grade-ir grade-classes
+.PHONY: grade grade-place grade-views grade-checks grade-ir grade-classes grade-image
 
 # The patched copy's description with the grade's clock
 $(GRADE_BUILD)/design.json: $(ECO_BUILD)/design.json flow/grade_$(GRADE_NAME).tcl
@@ -687,6 +687,14 @@ grade-ir: grade
 	  openroad -exit -no_splash -threads $(THREADS) flow/ir.tcl > $(GRADE_FLOW)/ir_final_scaled/ir.log 2>&1 \
 	  || (tail -20 $(GRADE_FLOW)/ir_final_scaled/ir.log; exit 1)
 	cat $(GRADE_FLOW)/ir_final_scaled/$(DESIGN).rpt
+
+# The grade's layout picture, for the flow document
+grade-image: doc/layout_$(GRADE_NAME).png
+
+doc/layout_$(GRADE_NAME).png: $(GRADE_FLOW)/final/$(DESIGN).odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(GRADE_FLOW)/final/$(DESIGN).def LAYOUT_IMAGE=$@ \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(GRADE_FLOW)/final/image.log 2>&1 \
+	  || (tail -20 $(GRADE_FLOW)/final/image.log; exit 1)
 
 # Setup endpoints of the grade's final layout below zero, by class
 grade-classes:

@@ -407,6 +407,32 @@ differed by at most +4.2 ps on placement and +9.1 ps on the global
 routes, the latter on one results-memory write-data end with +4.4 ps in
 sign-off, which is the block's worst hold slack.
 
+The same comparison was made again on the final layouts of release 1.1
+(R23) and of the 950 MHz grade (R27), each against sign-off's slack check
+on the same layout (runs/r27_grade_950.rst, section 5). The ends set are
+those whose estimate lies in the band of the margin in use and 6 ps above
+it: 7 to 13 ps at the tree stage, 9 to 15 ps at the routing stage, and at
+the final stage 4.7 to 10.7 ps on R23, which repairs nothing there, and 6
+to 12 ps on the grade, which repairs to 6 ps on the extracted routes.
+
+=====================  ========  ========  ========  =============  ========
+Stage, ends set worst  R17       R23       R27       Margin derived  In use
+=====================  ========  ========  ========  =============  ========
+Tree stage             +4.5 ps   +4.2 ps   +4.7 ps   7 ps           7 ps
+Routing stage          +7.1 ps   +9.1 ps   +6.2 ps   12 ps          9 ps
+Final stage            +3.3 ps   +1.0 ps   +3.8 ps   6 ps           6 ps
+=====================  ========  ========  ========  =============  ========
+
+Over the three layouts the tree and final margins stand. The routing
+stage's worst, +9.1 ps on R23, falls on the results memory write-data end
+that has +4.4 ps in sign-off. That end read 13.5 ps on the global routes,
+above the 9 ps margin, so the repair left it, and the 9.1 ps by which the
+estimate overstated it is the whole of release 1.2's thin hold at FF
+(+4.6 ps). Derived over the three layouts, the routing margin would be
+12 ps. The released layouts keep 9 ps, because they are frozen. The
+grade keeps it too and repairs hold once more on the extracted routes to
+the final margin, whose error stays within 3.8 ps on all three layouts.
+
 Three more settings keep the repair to what the margin asks. The delay
 cells HB1xp67 to HB4xp67, which the fractional-drive rule bars elsewhere,
 serve the hold repair alone (``hold_cells``). Ends that meet the margin
@@ -440,8 +466,23 @@ arrival, as sign-off takes it, in run R23. The targets are an insertion
 of at most 350 ps and a skew of at most 80 ps at every corner. At the tree
 stage the register skew at SS grew from 21.6 to 32.5 ps when the memory
 buffers moved up a level (runs R23b and R23c, runs/r23_hold.rst), while
-the new scan order left it at 21.6 ps (run R23a). The cause within the
-tree was not traced.
+the new scan order left it at 21.6 ps (run R23a).
+
+The rise was traced with ``scripts/skew_trace.tcl``, which follows each
+register's clock path up the tree, on the release's tree database and on a
+copy built with ``memory_clock_lead`` at 0 (run R27, runs/r27_grade_950.rst,
+section 6). The two trees have the same cells and the same arrivals above
+the nets that the memory buffers join, and the earliest register stays at
+248 ps. The latest rose from 269.7 to 280.5 ps. One level up, the buffers
+of bank 0's two ways and of bank 3's way 0 all hang on the net of
+``clkbuf_4_4__f_clk``, a BUFx12f 76 to 87 um away from them. That net's
+span grew from 119 to 209 um and its load by 20 fF, 13 fF of it wire, so
+its stage slowed by about 10.5 ps and its 718 registers arrived 10.6 ps
+later on average. A second net, ``clkbuf_4_6_0_clk``, which took the walk
+ways and the queue, made its 1,358 registers 8.1 ps later. The routed
+layout keeps the same picture. The cause is the wire to memory buffers
+placed at their memories, far from the branch that feeds them, rather
+than their pin load.
 
 ==========================  ==========  ==========  ==========  ==========
 Figure                      Tree, SS    Tree, FF    Final, SS   Final, FF
