@@ -824,3 +824,55 @@ scaled by 950/850 (5.59, 3.35 and 2.24 mW) it lies near 3 %. The grid is
 therefore planned from the grade's own drop map (``make grade-ir``,
 which runs the drop analysis with the estimates as given and scaled),
 where it is worst, not by widening every strap.
+
+15.2 First layout
+-----------------
+
+The first layout of the grade (run R27, runs/r27_grade_950.rst) met the
+period, so it is the grade's layout. Its settings carry the first and
+second fix of the plan: synthesis at 1.052 ns, setup repair at the grade's
+period in every stage at the layout tool's high effort, and after detailed
+routing a repair on the extracted routes (``routed_repair_rounds``), with
+hold to the final stage's margin of 6 ps. The third cause of the plan was
+a misreading. The gap between the launch and capture clocks on the miss
+table's worst paths is mostly the 5 % derates on the two clock paths, and
+the miss table's registers are clocked at the block's mean, so no skew
+was spent on purpose. The picture shows the final layout.
+
+.. image:: layout_950.png
+   :alt: Final layout of the 950 MHz grade
+
+The table gives the grade's sign-off figures beside release 1.2's
+(R25, level ``tbu_eco1``). The clock figures come from ``make
+grade-checks``, the drop with scaled estimates from ``make grade-ir``.
+
+==================================  ================  ================
+Figure                              950 MHz grade     Release 1.2
+==================================  ================  ================
+Period at SS                        1.052 ns          1.176 ns
+Worst setup slack, SS               +30.0 ps          +35.7 ps
+Worst hold slack, FF / TT / SS      +5.4 / +13.4 /    +4.6 / +16.5 /
+                                    +15.3 ps          +25.6 ps
+Insertion, latest sink, SS          252.4 ps          278.8 ps
+Skew over every sink, SS            35.9 ps           54.6 ps
+Register skew, SS (sign-off)        28.1 ps           33.7 ps
+Hold buffers                        409               459
+SLVT share of cells                 10.7 %            2.6 %
+Standard-cell area                  12,739 um2        12,574 um2
+Signal wire                         744,850 um        779,589 um
+Power, TT, workload                 167.3 mW          157.6 mW
+Standard-cell leakage, TT           183.7 uW          77.7 uW (R23)
+Drop, VDD / VSS, sign-off           2.64 / 2.31 %     2.75 / 2.12 %
+Drop, VDD / VSS, scaled estimates   2.59 / 2.47 %
+==================================  ================  ================
+
+The drop with scaled estimates is the flow's own analysis, which reads
+2.49 and 2.42 % with the estimates as given, so scaling adds 0.10 and
+0.05 points. The worst VDD point lies at results memory 3 in both, not at
+the clock buffer of metadata memory 0 as in release 1.2, and every rail
+stays under 3 % with the released grid, so the grid is unchanged. The
+grade's tree is shorter than release 1.2's because the memory buffers hang
+on short nets (6 to 38 um from their drivers, against 76 to 87 um on
+release 1.1's worst net); its register skew comes from the tree's own
+balance between a nearly unloaded BUFx12f branch (225.7 ps) and branches
+of BUFx4f that feed the metadata memories' buffers (252.4 ps).
