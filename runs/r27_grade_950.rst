@@ -123,7 +123,7 @@ needed.
 ===============================
 
 ``signoff run signoff/tbu_950.toml -j 6`` in the working checkout at
-commit 9a1e2f8, with the grade's layout, views and checks of this run,
+commit 72a0f6a, with the grade's layout, views and checks of this run,
 took 59 minutes. Every check passed but ``record``, because
 runs/signoff.csv had no row for the new level yet:
 
