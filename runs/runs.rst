@@ -3,7 +3,7 @@ Lusk-TBU run table
 ==================
 
 Each row is one run that decided something, with its record. Slack is at
-SS unless marked, in ps; hold is the worst hold slack over SS and FF; area
+SS unless marked, in ps, at 1.176 ns or, for the 950 MHz grade, 1.052 ns; hold is the worst hold slack over SS and FF; area
 is the standard-cell design area reported by the layout tool.
 
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================
@@ -46,4 +46,6 @@ R25e  ECO stage           +28.7       0       +5.0   0         0    21650  73,78
 R25a  sign-off, tbu_eco1  +35.7       0       +4.6             0    21650  73,784  r25_eco1.rst
 R25   whole sign-off, 2   +35.7       0       +4.6             0    21650  73,784  r25_eco1.rst
 R26   release run, 2      +35.7       0       +4.6             0    21650  73,784  r26_release.rst
+R27e  final, 950 MHz      +25.6       0       +6.3   0         0    21814  73,998  r27_grade_950.rst
+R27   sign-off, tbu_950   +30.0       0       +5.4             0    21814  73,998  r27_grade_950.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================
