@@ -462,7 +462,7 @@ reset-trace:
 	tail -n 1 $(RESET_TRACE_LOG)
 
 # The test command of the README and of CI
-test: validate bench check-lanes bench-cases ci-flow equivalence early check-floorplan eco-bench
+test: validate bench check-lanes bench-cases ci-flow equivalence early check-floorplan eco-bench eco-bench-cases
 
 # ============================================================================
 # Scan and reset simulation
