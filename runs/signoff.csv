@@ -18,6 +18,25 @@ tbu,setup_slack_ns,0.03569
 tbu,synth_cells,73756
 tbu,timed_endpoints,67106
 tbu,wire_length_um,777854
+tbu_950,bench_conflict_translations_per_kcycle,3256
+tbu_950,bench_cycles,2060
+tbu_950,bench_hit_latency_cycles,9
+tbu_950,bench_miss_read_latency_cycles,20
+tbu_950,bench_miss_walk_latency_cycles,20
+tbu_950,bench_reissue_release_cycles,12
+tbu_950,bench_translations_per_kcycle,3977
+tbu_950,cell_area_um2,12738.6
+tbu_950,core_area_um2,37440.6
+tbu_950,die_area_um2,38304.2
+tbu_950,excepted_endpoints,0
+tbu_950,exceptions,2
+tbu_950,hold_slack_ns,0.005441
+tbu_950,period_ns,1.052
+tbu_950,power_mw,167.26
+tbu_950,setup_slack_ns,0.029957
+tbu_950,synth_cells,73998
+tbu_950,timed_endpoints,67106
+tbu_950,wire_length_um,744852
 tbu_eco1,bench_conflict_translations_per_kcycle,3256
 tbu_eco1,bench_cycles,2060
 tbu_eco1,bench_hit_latency_cycles,9
