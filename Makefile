@@ -679,8 +679,10 @@ grade-checks: grade-views
 # memory estimates as given and scaled to the grade's clock
 GRADE_MACRO_SCALE = $(shell echo 'source flow/settings.tcl; puts $$macro_power_scale' | GRADE=$(GRADE_NAME) tclsh)
 
+# The grade keeps the released grid, so its feed points are the committed
+# ones, which make must not write again from the grade's grid
 grade-ir: grade
-	$(MAKE) ir-final $(GRADE_VARS)
+	$(MAKE) ir-final $(GRADE_VARS) -o signoff/$(DESIGN)_sources.toml
 	rm -rf $(GRADE_FLOW)/ir_final_scaled
 	mkdir -p $(GRADE_FLOW)/ir_final_scaled
 	GRADE=$(GRADE_NAME) IR_LAYOUT=final IR_MACRO_SCALE=$(GRADE_MACRO_SCALE) \
