@@ -231,8 +231,9 @@ low for 862 cycles across an invalidate with two translations ahead of
 the record, and checks that the record leaves third with its fields. It
 fails on an RTL whose skid clears the record's pa, on which the earlier
 bench passed, and ``make eco-bench`` passes with it (lock, design and all
-twelve bench runs, 4 min 30 s). The whole sign-off of the level ran with
-the earlier bench.
+twelve bench runs, 4 min 30 s). The whole sign-off of the level in R25
+ran with the earlier bench; R28 (runs/r28_signoff.rst) ran it with this
+case and passed.
 
 7. Not judged
 =============
