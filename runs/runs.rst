@@ -49,4 +49,5 @@ R26   release run, 2      +35.7       0       +4.6             0    21650  73,78
 R27e  final, 950 MHz      +25.6       0       +6.3   0         0    21814  73,998  r27_grade_950.rst
 R27   sign-off, tbu_950   +30.0       0       +5.4             0    21814  73,998  r27_grade_950.rst
 R28   whole sign-off, 3   +30.0       0       +5.4             0    21814  73,998  r28_signoff.rst
+R29   release run, 3      +30.0       0       +5.4             0    21814  73,998  r29_release.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================

@@ -32,7 +32,9 @@ outline, pins and pin order.
 `make signoff` from a clean checkout gave SIGNOFF PASS at all three levels,
 `tbu`, `tbu_eco1` and `tbu_950` (run R28, runs/r28_signoff.rst), and the
 project's own checks passed on the three layouts. The release run
-(`make release`, run R29) is recorded in runs/r29_release.rst.
+(`make release`, run R29, runs/r29_release.rst) gave SIGNOFF PASS at the
+three levels with nothing open and every recorded figure equal to
+runs/signoff.csv.
 
 ECO 1 (release 1.2) changed two things at the ports (interface
 specification, sections 2 and 4):
