@@ -86,7 +86,8 @@ Invalidate   3       Removes translations of one context, or of all
 --------------
 
 A descriptor describes ``count`` elements of ``2**size`` bytes each.
-Element ``i`` starts at IOVA ``base + i * stride`` modulo ``2**44``.
+Element ``i`` starts at IOVA ``base + i * stride``, and IOVAs wrap modulo
+``2**44``.
 
 ===========  ==========  ====================================================
 Field        Bits        Meaning
@@ -101,7 +102,8 @@ Field        Bits        Meaning
 ===========  ==========  ====================================================
 
 An element whose bytes cross a 4 KiB page boundary is returned as two
-translations, the first ending at the boundary. Each translation holds one
+translations, the first ending at the boundary. The second part of an
+element that crosses ``2**44`` starts at IOVA 0. Each translation holds one
 tracker entry. A descriptor takes the context of its stream that is in force
 when the descriptor is accepted. A descriptor with ``count`` = 0 or ``size``
 = 7 is accepted and dropped, returns no translation, and takes no credit.
@@ -181,10 +183,10 @@ Field         Bits        Meaning
 
 A translation with status fault or abort carries ``pa`` = 0 and still
 carries ``last``, ``more`` and ``len``. The invalidate-complete record has
-status 3 and leaves on lane 0. Its ``pa`` bits 7:0 hold the ``ctx`` and bit 8
-the ``all`` of the invalidate that it completes, exactly as the packet gave
-them, so ``ctx`` is returned also when ``all`` is 1. Every other field is
-zero.
+status 3 and leaves on lane 0, with no other lane valid in its transfer. Its
+``pa`` bits 7:0 hold the ``ctx`` and bit 8 the ``all`` of the invalidate
+that it completes, exactly as the packet gave them, so ``ctx`` is returned
+also when ``all`` is 1. Every other field is zero.
 
 The record's ``ctx`` and ``all`` are release 1.2's behaviour. In releases
 1.0 and 1.1 every field of the record but ``status`` is zero.
@@ -207,6 +209,13 @@ are eight bytes each, indexed by VPN bits 8 to 0, and the read takes the
   waiting on the miss, and raises no page request.
 
 ``axi_rready`` is high whenever the block is out of reset.
+
+The walk cache holds level-2 pointers in two ways of 256 sets, indexed by
+VPN bits 16 to 9 and tagged with the context and VPN bits 31 to 17. A walk
+with status ok fills the LRU way of its set, even when the other way holds
+the same table, and a lookup that finds the table in both ways takes way 0.
+A hit points the set's LRU bit at the other way, unless a fill is written
+in the same cycle, when only the fill's update is made.
 
 5.1 Leaf descriptor
 -------------------
@@ -309,7 +318,12 @@ freed miss-table entries                      freed entry goes to the next strea
                                               merge counts as an accept. An element whose reissue is on its
                                               way to the miss table is not waiting until it is rejected.
                                               Within a stream the lowest slot goes first. The order between
-                                              tracker banks is free.
+                                              tracker banks is free. A bank has at most one reissue taken
+                                              every two cycles. A reissue whose lookup is granted at once
+                                              reaches the miss verdict six cycles after it is taken, later
+                                              if its lane waits at the grant. The tracker takes the verdict
+                                              one edge later, and an element rejected there waits again
+                                              from that edge.
 Invalidate against walks and fills            Walks and fills in flight finish first; the scrub follows.
 Invalidate against done entries               Every done but unreleased entry is looked up again after the
                                               scrub, so it leaves with a translation from after the
@@ -347,8 +361,9 @@ The DMA holds two descriptor credits a stream, and a descriptor takes one,
 unless it is one that the block drops (section 3.1).
 The credit returns with the translation that carries ``last``. The DMA must
 not send a descriptor for a stream without a credit, because that descriptor
-holds the port and can deadlock against a resolution behind it. Packets of
-the other three types need no credit.
+holds the port and can deadlock against a resolution behind it. A
+descriptor that the block drops does not hold the port and needs no credit,
+and neither do packets of the other three types.
 
 9. Latency and throughput
 =========================
@@ -485,11 +500,26 @@ A short run characterises the grant when the four translations of a pick
 want one or two IOTLB banks. It has no target. Streams 0 to 3 gather 8-byte
 elements 16 KiB apart, so that a pick's four pages lie in one bank, and
 streams 4 to 7 gather 8-byte elements 8 KiB apart, two banks a pick. Streams
-8 to 15 gather 64-byte elements 64 bytes apart, as in the workload. Each
-stream sends two descriptors of 32 elements a pass, and the pages lie in
-sets of their own. A warm-up pass fills the IOTLB and two further passes are
-measured as the workload is. The run gives 3,256 translations per 1,000
-cycles (``test=latency``, figure ``conflict_translations_per_kcycle``).
+8 to 15 gather 64-byte elements 64 bytes apart, as in the workload. Every
+stream is in context 2 and sends two descriptors of 32 elements a pass.
+Descriptor ``h`` (0 or 1) of stream ``s`` starts as given below, and the
+pages lie in sets of their own.
+
+=========  =========================================================
+Streams    First element of descriptor ``h``
+=========  =========================================================
+0 to 3     Byte 0 of VPN ``0x30000 + 1024 * s + 128 * h``
+4 to 7     Byte 0 of VPN ``0x30100 + 1152 * (s - 4) + 64 * h``
+8 to 15    Byte ``2048 * h`` of VPN ``0x30300 + 5 * (s - 8)``
+=========  =========================================================
+
+Each pass is queued as descriptor 0 of streams 0 to 15 in stream order,
+then descriptor 1 of the same streams. A descriptor waits for a credit of its
+own stream, and descriptors of other streams pass it. A warm-up pass fills
+the IOTLB and is drained, and the two measured passes are then queued
+together and measured as the workload is. The run gives 3,256 translations
+per 1,000 cycles (``test=latency``, figure
+``conflict_translations_per_kcycle``).
 
 10. Reset
 =========
@@ -516,10 +546,12 @@ contexts and holds two credits a stream.
 The walker and the interconnect run through a reset of the block alone. For
 4,096 cycles after ``rst_n`` rises the block accepts and drops every walk
 response and every AXI read response, and sends no walk request and no leaf
-read. Lookups and hits go on meanwhile. The walker and the interconnect must
-answer every request within 4,096 cycles of the first cycle in which it is
-offered, so that a request held by a link isolator across a reset is also
-answered inside the quiet period.
+read. Lookups and hits go on meanwhile. With the edges counted as above,
+the first walk request or leaf read of the misses that waited is offered at
+edge *k* + 4,102. The walker and the interconnect must answer every request
+within 4,096 cycles of the first cycle in which it is offered, so that a
+request held by a link isolator across a reset is also answered inside the
+quiet period.
 
 A request that the block offers on the AXI, walker or page-request port and
 that is not yet accepted is withdrawn by a reset of the block. The chip must

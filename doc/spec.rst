@@ -215,10 +215,14 @@ master and the walker link.
   (``replay_valid`` with the entry's index, one count each).
 * An open entry first looks up the walk cache (set VPN bits 16 to 9, tag
   context and VPN bits 31 to 17; one lookup a cycle). On a hit it reads the
-  leaf over AXI (ID = entry); on a miss it sends a walk request (ID = entry).
-* A walk response with status ok fills the walk cache (LRU way) and gives
-  outcome ok. An AXI leaf with ``valid`` set gives outcome ok; without, fault.
-  A walk fault gives fault. An AXI error or a walk abort gives abort.
+  leaf over AXI (ID = entry), with the pointer of way 0 when both ways hold
+  the table; on a miss it sends a walk request (ID = entry). A hit points
+  the set's LRU bit at the other way, unless a fill is written in the same
+  cycle, when only the fill's update is made.
+* A walk response with status ok fills the LRU way of the walk cache, even
+  when the other way holds the same table, and gives outcome ok. An AXI leaf
+  with ``valid`` set gives outcome ok; without, fault. A walk fault gives
+  fault. An AXI error or a walk abort gives abort.
 * Outcome ok fills the IOTLB bank of the page before ``done`` is announced.
 * For 4,096 cycles after reset every response is accepted and dropped, and no
   request is sent. A response whose ID names an entry that is not waiting for
