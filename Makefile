@@ -14,7 +14,17 @@ FLOW     := build/flow
 EQUIV    := $(FLOW)/equivalence
 
 BASE_RTL := rtl/tbu_pkg.sv $(filter-out rtl/tbu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RTL      ?= $(BASE_RTL)
+
+# The RTL and the bench are frozen. Each ECO's changes are patches in
+# eco/NAME/ that make applies, with those of the ECOs before it, to a copy
+# of its own; the last copy is the design that the flow lays out.
+ECOS      := eco1 eco2
+ECO       := $(lastword $(ECOS))
+ECO_BUILD := build/$(ECO)
+ECO_COPY  := $(ECO_BUILD)/source
+ECO_RTL   := $(addprefix $(ECO_COPY)/,$(BASE_RTL))
+
+RTL ?= $(ECO_RTL)
 SDC      := constraints/$(DESIGN).sdc
 SETTINGS := flow/settings.tcl flow/libraries.tcl tools/tools.mk $(if $(GRADE),flow/grade_$(GRADE).tcl)
 
@@ -22,7 +32,7 @@ SETTINGS := flow/settings.tcl flow/libraries.tcl tools/tools.mk $(if $(GRADE),fl
 export GRADE
 
 # The layout that the views and the project's checks read, and the folders
-# of their results: release 1.1's final layout, or an ECO's (make eco-checks)
+# of their results: the 850 MHz final layout, or the grade's (make grade-checks)
 LAYOUT ?= $(FLOW)/final
 VIEWS  ?= build/views
 CHECKS ?= build/checks
@@ -152,65 +162,33 @@ endef
 $(eval $(call stream,$(FLOW)/final))
 
 # ============================================================================
-# ECO on the frozen layout
+# Patched copies
 # ============================================================================
 
-# The frozen design's sources and flow stay as they are. An ECO's RTL and
-# bench changes are patches that make applies to a copy, and its gate-level
-# edits run on the final layout that the flow above rebuilds.
-ECO       ?= eco1
-ECO_LEVEL := $(DESIGN)_$(ECO)
-ECO_BUILD := build/$(ECO)
-ECO_COPY  := $(ECO_BUILD)/source
-ECO_RTL   := $(addprefix $(ECO_COPY)/,$(BASE_RTL))
-ECO_FINAL := $(ECO_BUILD)/final
+.PHONY: eco-sources
 
-# Settings under which the views and the checks read the ECO's layout
-ECO_VARS = LAYOUT=$(ECO_FINAL) VIEWS=$(ECO_BUILD)/views CHECKS=$(ECO_BUILD)/checks \
-  PLACED=$(ECO_FINAL)/$(DESIGN).def RESET_RTL="$(ECO_RTL)"
+# $(call patched_copy,name,ECOs up to it): the copy's sources and its
+# design description, with the bench cases that the ECOs add
+define patched_copy
+build/$(1)/source/inputs.sha256: $(BASE_RTL) $(wildcard tb/*.sv) design.json \
+  $(foreach eco,$(2),eco/$(eco)/rtl.patch eco/$(eco)/bench.patch $(wildcard eco/$(eco)/plusargs)) FORCE
+	$$(stamp)
 
-.PHONY: eco eco-sources eco-views eco-checks eco-bench eco-bench-cases
+build/$(1)/design.json: build/$(1)/source/inputs.sha256
+	rm -rf build/$(1)/source/rtl build/$(1)/source/tb
+	cp -r rtl tb build/$(1)/source/
+	for eco in $(2); do \
+	  patch -s -p1 --no-backup-if-mismatch -d build/$(1)/source < eco/$$$$eco/rtl.patch || exit 1; \
+	  patch -s -p1 --no-backup-if-mismatch -d build/$(1)/source < eco/$$$$eco/bench.patch || exit 1; \
+	done
+	python3 scripts/patched_design.py design.json build/$(1)/source $(wildcard $(foreach eco,$(2),eco/$(eco)/plusargs)) > $$@
 
-# ---- Patched copy ------------------------------------------------------------
-
-$(ECO_COPY)/inputs.sha256: $(BASE_RTL) $(wildcard tb/*.sv) design.json eco/$(ECO)/rtl.patch eco/$(ECO)/bench.patch FORCE
-	$(stamp)
-
-$(ECO_BUILD)/design.json: $(ECO_COPY)/inputs.sha256
-	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
-	cp -r rtl tb $(ECO_COPY)/
-	patch -s -p1 --no-backup-if-mismatch -d $(ECO_COPY) < eco/$(ECO)/rtl.patch
-	patch -s -p1 --no-backup-if-mismatch -d $(ECO_COPY) < eco/$(ECO)/bench.patch
-	sed -e 's#"rtl/#"$(ECO_COPY)/rtl/#' -e 's#"tb/#"$(ECO_COPY)/tb/#' design.json > $@
-
-$(ECO_RTL): $(ECO_BUILD)/design.json ;
+$(addprefix build/$(1)/source/,$(BASE_RTL)): build/$(1)/design.json ;
+endef
+$(eval $(call patched_copy,eco1,eco1))
+$(eval $(call patched_copy,eco2,eco1 eco2))
 
 eco-sources: $(ECO_BUILD)/design.json
-
-# ---- Equivalence reference ---------------------------------------------------
-
-$(ECO_BUILD)/synth/inputs.sha256: $(ECO_RTL) $(SDC) tools/synth.tcl $(SETTINGS) FORCE
-	$(stamp)
-
-$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha256
-	rm -rf $(@D)/stages
-	$(call synthesize,$(@D),$(SDC),$(ECO_RTL))
-
-# ---- Edits on the routed layout ----------------------------------------------
-
-$(ECO_FINAL)/inputs.sha256: $(FLOW)/final/$(DESIGN).odb $(SDC) flow/eco.tcl eco/$(ECO)/edits.tcl $(LAYOUT_HOOK) \
-  $(CORNERS) $(SETTINGS) FORCE
-	$(stamp)
-
-$(ECO_FINAL)/$(DESIGN).odb: $(ECO_FINAL)/inputs.sha256
-	ECO_NAME=$(ECO) ECO_FOLDER=$(@D) LAYOUT_HOOK=$(LAYOUT_HOOK) $(call layout,$(@D),flow/eco.tcl)
-	cat $(@D)/eco.rpt $(@D)/summary.rpt
-
-$(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).spef: $(ECO_FINAL)/$(DESIGN).odb
-
-$(eval $(call stream,$(ECO_FINAL)))
-
-eco: $(ECO_FINAL)/$(DESIGN).gds $(ECO_BUILD)/synth/$(DESIGN).v
 
 # ---- Hand-off views ----------------------------------------------------------
 
@@ -405,9 +383,9 @@ equivalence: $(EQUIV)/pass
 
 .PHONY: bench check-lanes bench-cases test
 
-# Lock, design description, every bench run on the RTL, the mutant draw and,
-# from RTL freeze on, line and branch coverage
-bench:
+# Lock, design description, every bench run on the patched copy, the mutant
+# draw, and line and branch coverage
+bench: eco-sources
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # LANES other than 4 must stop elaboration; the top without its guard must
@@ -417,12 +395,13 @@ check-lanes:
 	sed -f tests/cases/lanes_guard_removed.sed rtl/$(DESIGN).sv > build/check_lanes/$(DESIGN)_bad.sv
 	! scripts/check_lanes.sh build/check_lanes/$(DESIGN)_bad.sv build/check_lanes/bad > build/check_lanes/bad.log
 
-# Four directed cases of the bench must fail on their bad RTL: a tracker
-# that keeps a held reissue offer across an accept in its bank, a miss verdict
-# that counts a stream one entry high on lane 2, a tracker whose page
-# request of stream 8 takes the generation of every later context load, and
-# IOTLB banks whose result-valid register keeps its value one edge into a
-# reset, which only the banks' result assertion sees in the reset test
+# Four directed cases of the frozen bench must fail on bad copies of the
+# frozen RTL: a tracker that keeps a held reissue offer across an accept in
+# its bank, a miss verdict that counts a stream one entry high on lane 2, a
+# tracker whose page request of stream 8 takes the generation of every later
+# context load, and IOTLB banks whose result-valid register keeps its value
+# one edge into a reset, which only the banks' result assertion sees in the
+# reset test
 BENCH_CASES := build/bench_cases
 bench_case   = $(call simulate,$(1),tbu_tb,$(RTL_MODELS) $(2) tb/tbu_model.sv tb/tbu_isolator.sv tb/tbu_tb.sv +test=$(3) +period_ns=1.176)
 
@@ -434,13 +413,13 @@ bench-cases:
 	sed -f tests/cases/generation_follows_context.sed rtl/tbu_tracker.sv > $(BENCH_CASES)/generation/tbu_tracker.sv
 	sed -f tests/cases/result_held_in_reset.sed rtl/tbu_tlb_bank.sv > $(BENCH_CASES)/held/tbu_tlb_bank.sv
 	! cmp -s rtl/tbu_tlb_bank.sv $(BENCH_CASES)/held/tbu_tlb_bank.sv
-	$(call bench_case,$(BENCH_CASES)/offer_kept.log,$(patsubst rtl/tbu_tracker.sv,$(BENCH_CASES)/tbu_tracker.sv,$(RTL)),missfull) || true
+	$(call bench_case,$(BENCH_CASES)/offer_kept.log,$(patsubst rtl/tbu_tracker.sv,$(BENCH_CASES)/tbu_tracker.sv,$(BASE_RTL)),missfull) || true
 	grep "^BENCH FAIL: cycle [0-9]*: retry rotation: " $(BENCH_CASES)/offer_kept.log
-	$(call bench_case,$(BENCH_CASES)/ends_counted.log,$(patsubst rtl/tbu_miss_verdict.sv,$(BENCH_CASES)/tbu_miss_verdict.sv,$(RTL)),replay) || true
+	$(call bench_case,$(BENCH_CASES)/ends_counted.log,$(patsubst rtl/tbu_miss_verdict.sv,$(BENCH_CASES)/tbu_miss_verdict.sv,$(BASE_RTL)),replay) || true
 	grep "^BENCH FAIL: cycle [0-9]*: scattered entries: " $(BENCH_CASES)/ends_counted.log
-	$(call bench_case,$(BENCH_CASES)/generation_follows.log,$(patsubst rtl/tbu_tracker.sv,$(BENCH_CASES)/generation/tbu_tracker.sv,$(RTL)),context) || true
+	$(call bench_case,$(BENCH_CASES)/generation_follows.log,$(patsubst rtl/tbu_tracker.sv,$(BENCH_CASES)/generation/tbu_tracker.sv,$(BASE_RTL)),context) || true
 	grep "^BENCH FAIL: cycle [0-9]*: generation kept: " $(BENCH_CASES)/generation_follows.log
-	$(call bench_case,$(BENCH_CASES)/result_held.log,$(patsubst rtl/tbu_tlb_bank.sv,$(BENCH_CASES)/held/tbu_tlb_bank.sv,$(RTL)),reset) || true
+	$(call bench_case,$(BENCH_CASES)/result_held.log,$(patsubst rtl/tbu_tlb_bank.sv,$(BENCH_CASES)/held/tbu_tlb_bank.sv,$(BASE_RTL)),reset) || true
 	grep -m 4 "tbu_tlb_bank: result not two edges after its lookup, or after a reset edge" $(BENCH_CASES)/result_held.log
 
 # Edge-by-edge trace of the reset path of every IOTLB bank in the bench's
@@ -456,13 +435,13 @@ RESET_TRACE_LOG    = $(RESET_TRACE)/$(basename $(notdir $(RESET_TRACE_BANK)))_$(
 reset-trace:
 	mkdir -p $(RESET_TRACE)
 	$(call simulate_beside,$(RESET_TRACE_LOG),tbu_tb,reset_trace,$(RTL_MODELS) \
-	  $(patsubst rtl/tbu_tlb_bank.sv,$(RESET_TRACE_BANK),$(RTL)) tb/tbu_model.sv tb/tbu_isolator.sv tb/tbu_tb.sv \
+	  $(patsubst rtl/tbu_tlb_bank.sv,$(RESET_TRACE_BANK),$(BASE_RTL)) tb/tbu_model.sv tb/tbu_isolator.sv tb/tbu_tb.sv \
 	  tests/reset_trace.sv +test=reset +reset_edges=$(RESET_TRACE_EDGES) +period_ns=1.176) || true
 	sed -n '/directed reset/,/directed generation/p' $(RESET_TRACE_LOG) | grep -E "^TRACE|tbu_tlb_bank: |^BENCH|^tbu_tb: directed reset"
 	tail -n 1 $(RESET_TRACE_LOG)
 
 # The test command of the README and of CI
-test: validate bench check-lanes bench-cases ci-flow equivalence early check-floorplan eco-bench eco-bench-cases
+test: validate bench check-lanes bench-cases ci-flow equivalence early check-floorplan eco-bench-cases queue-cases
 
 # ============================================================================
 # Scan and reset simulation
@@ -595,6 +574,21 @@ vt-check:
 	  $(call layout,$(PHYS)/vt,scripts/check_vt.tcl) || (cat $(PHYS)/vt/vt.rpt; exit 1)
 	cat $(PHYS)/vt/vt.rpt
 
+# ---- Scan enable ---------------------------------------------------------------
+
+# The slack of scan_en's paths in the shift mode at both corners, for the
+# integration figures; sign-off's slack check judges them
+.PHONY: scan-enable
+scan-enable:
+	$(routed_design)
+	mkdir -p $(CHECKS)/scan_enable
+	for corner in slow fast; do \
+	  SCAN_CORNER=$$corner SCAN_LAYOUT=$(LAYOUT) SCAN_REPORT=$(CHECKS)/scan_enable/$$corner.rpt \
+	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/scan_enable.tcl > $(CHECKS)/scan_enable/$$corner.log 2>&1 \
+	    || { tail -20 $(CHECKS)/scan_enable/$$corner.log; exit 1; }; \
+	done
+	cat $(CHECKS)/scan_enable/slow.rpt $(CHECKS)/scan_enable/fast.rpt
+
 # ---- Bus plan ----------------------------------------------------------------
 
 # Copies of the plan with one width and with one bus's layer pair changed
@@ -673,7 +667,7 @@ grade-views: grade
 	$(MAKE) views $(GRADE_VARS)
 
 grade-checks: grade-views
-	$(MAKE) own-checks bus-predict $(GRADE_VARS)
+	$(MAKE) own-checks bus-predict scan-enable $(GRADE_VARS)
 
 # The flow's own drop analysis on the grade's final layout, with the
 # memory estimates as given and scaled to the grade's clock
@@ -711,57 +705,45 @@ grade-classes:
 
 .PHONY: signoff
 
-# The hand-off views and the whole sign-off of the three levels, then the
-# project's own checks of what sign-off does not measure. The released
-# levels run one after the other beside the grade's level, two at a time,
-# which the machine's memory allows. Their figures are release 1.2's, which
-# their record check compares with runs/signoff.csv; the grade's level
-# records its own, so that one run alone writes the file.
+# The hand-off views and the whole sign-off of the two grades side by side,
+# which the machine's memory allows, then the project's own checks of what
+# sign-off does not measure. Each level records its figures.
 SIGNOFF_JOBS ?= 8
 LEVEL_LOG    := build/signoff/$(GRADE_LEVEL).log
 
-signoff: views eco-views grade-views
+signoff: views grade-views
 	mkdir -p $(dir $(LEVEL_LOG))
 	status=0; \
 	signoff run signoff/$(GRADE_LEVEL).toml -j $(SIGNOFF_JOBS) --record > $(LEVEL_LOG) 2>&1 & grade=$$!; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	wait $$grade || status=1; \
 	cat $(LEVEL_LOG); \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(MAKE) own-checks bus-predict scan-enable || status=1; \
 	$(MAKE) grade-checks grade-ir || status=1; \
 	exit $$status
 
 # The release run compares its figures with runs/signoff.csv and allows
-# nothing open, at the three levels
-release: views eco-views grade-views
+# nothing open, at both levels
+release: views grade-views
 	mkdir -p $(dir $(LEVEL_LOG))
 	status=0; \
 	signoff run signoff/$(GRADE_LEVEL).toml -j $(SIGNOFF_JOBS) --release > $(LEVEL_LOG) 2>&1 & grade=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release || status=1; \
-	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_JOBS) --release || status=1; \
 	wait $$grade || status=1; \
 	cat $(LEVEL_LOG); \
 	exit $$status
 
-# The configurations of the three levels, read without running a check
+# The configurations of both levels, read without running a check
 .PHONY: validate
 validate:
-	for level in $(DESIGN) $(ECO_LEVEL) $(GRADE_LEVEL); do signoff validate signoff/$$level.toml || exit 1; done
+	for level in $(DESIGN) $(GRADE_LEVEL); do signoff validate signoff/$$level.toml || exit 1; done
 
-# ---- ECO level -----------------------------------------------------------------
+# ---- Own checks and bench cases of the ECOs -------------------------------------
 
-.PHONY: own-checks
+.PHONY: own-checks eco-bench-cases queue-cases
 
 # The project's own checks of a layout
 own-checks: sim-checks clock-check vt-check bus-check handoff-check liberty-check check-floorplan
-
-eco-views: eco
-	$(MAKE) views $(ECO_VARS)
-
-eco-checks: eco-views
-	$(MAKE) own-checks bus-predict $(ECO_VARS)
 
 # The patched bench must fail on the frozen RTL at the cache attribute, with
 # only the cache attribute patched at the invalidate's record, and on eight
@@ -824,6 +806,16 @@ eco-bench-cases: eco-sources
 	$(call eco_bench_case,$(ECO_BENCH_CASES)/pa_bit_set.log,$(patsubst $(ECO_RELEASE),$(ECO_BENCH_CASES)/pa_bit_set/tbu_tracker_release.sv,$(ECO_RTL)),invalidate) || true
 	grep -m 1 "$(ECO_RECORD_FAIL) 0x0000000007 (ctx 0x07 all 0) and every other field zero, seen pa 0x0000000207 stream 0 tag 0x00 last 0 more 0 len 0 reserved 0x000$$" $(ECO_BENCH_CASES)/pa_bit_set.log
 
-# Lock, design description and every bench run of the patched copy
-eco-bench: eco-sources
-	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench --out build/signoff/$(ECO)_bench
+# ECO 2's bench cases must fail on the copy of ECO 1 alone: a request
+# resolved while it waits must not leave twice, and forty resolved requests
+# must not overflow the queue and lose the outstanding one
+QUEUE_CASES := $(ECO_BUILD)/queue_cases
+QUEUE_RTL   := $(addprefix build/eco1/source/,$(BASE_RTL))
+
+queue-cases: eco-sources build/eco1/design.json
+	rm -rf $(QUEUE_CASES)
+	mkdir -p $(QUEUE_CASES)
+	$(call eco_bench_case,$(QUEUE_CASES)/resolved.log,$(QUEUE_RTL),pri_resolved) || true
+	grep -m 1 "^BENCH FAIL: cycle [0-9]*: pri: second page request of stream 0 while vpn 0x00023450 gen 2 is outstanding" $(QUEUE_CASES)/resolved.log
+	$(call eco_bench_case,$(QUEUE_CASES)/refill.log,$(QUEUE_RTL),pri_refill) || true
+	grep -m 1 "^BENCH FAIL: cycle [0-9]*: pri refill: request stream 0 .* gen 10 .* matches no round after round 39" $(QUEUE_CASES)/refill.log

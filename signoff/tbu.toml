@@ -1,9 +1,12 @@
 # ============================================================================
-# tbu.toml: sign-off configuration of the tbu block
+# tbu.toml: sign-off of the tbu block at 850 MHz
 # ============================================================================
 
 include = ["signoff/tbu.limits.toml", "signoff/tbu_sources.toml"]
-design  = "design.json"
+
+# The patched copy of the sources and bench, with ECO 1 and ECO 2 (make
+# eco-sources)
+design  = "build/eco2/design.json"
 
 [files]
 synth = "build/synth/tbu.v"
@@ -38,12 +41,12 @@ model = ["models/fakeregfile_32x46.v"]
 
 # ---- Structure ----------------------------------------------------------------
 
-# The leaf fetch is always one 16-byte beat of a normal, non-cacheable,
-# privileged read (interface specification, port table)
+# The leaf fetch is always one 16-byte beat of a normal, write-back,
+# allocating, privileged read (interface specification, port table)
 [[allow]]
 what   = "constant_output"
 names  = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot"]
-reason = "fixed attributes of the single-beat leaf fetch: length 0, size 16 bytes, INCR, normal non-cacheable, privileged"
+reason = "fixed attributes of the single-beat leaf fetch: length 0, size 16 bytes, INCR, normal write-back read and write allocate, privileged"
 
 # Bits 121 to 103 belong to no field of any descriptor port packet, and
 # must be zero (interface specification, section 3)
@@ -96,7 +99,8 @@ reason = "scan flops are swapped in after the floorplan and chained after the fi
 # ---- Hand-off views -----------------------------------------------------------
 
 # The pin files under doc/ are copies of those that make views writes from
-# the final layout (make pin-files)
+# the final layout (make pin-files). They hold every pin's edge, layer and
+# place, so they also keep the block in the slot of its earlier releases.
 [[rebuilt]]
 committed = "doc/tbu_pins_*.csv"
 built     = "build/views/tbu/tbu_pins_*.csv"

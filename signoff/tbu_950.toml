@@ -4,8 +4,8 @@
 
 include = ["signoff/tbu.limits.toml", "signoff/tbu_sources.toml"]
 
-# Release 1.2's function: the patched copy of ECO 1 (make eco-sources), with
-# the grade's clock in its description (make grade)
+# The 850 MHz design, the patched copy with ECO 1 and ECO 2 (make
+# eco-sources), with the grade's clock in its description (make grade)
 design  = "build/g950/design.json"
 
 # The patched copy synthesized at the grade's period is the equivalence
@@ -15,14 +15,14 @@ synth = "build/g950/synth/tbu.v"
 def   = "build/g950/flow/final/tbu.def"
 gds   = "build/g950/flow/final/tbu.gds"
 
-# ---- Same slot as release 1.2 -------------------------------------------------
+# ---- Same slot as the 850 MHz layout ------------------------------------------
 
-# The grade is a new layout from synthesis on, in release 1.2's outline with
-# its ports, pins and pin order
+# The grade is a layout of its own from synthesis on, in the 850 MHz
+# layout's outline with its ports, pins and pin order
 [frozen]
-start  = "build/eco1/final/tbu.def"
+start  = "build/flow/final/tbu.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the 950 MHz grade takes release 1.2's slot: same outline, ports, pins and pin order"
+reason = "both grades take one slot: the same outline, ports, pins and pin order"
 
 # 950 MHz at SS
 [[goal]]

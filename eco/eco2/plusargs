@@ -1,0 +1,2 @@
++test=pri_resolved
++test=pri_refill
