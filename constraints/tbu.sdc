@@ -35,12 +35,13 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 
 # ---- Mode --------------------------------------------------------------------
 
+# Shift leaves scan_en free, so that its paths to every scan multiplexer and
+# clock-gate test enable are timed over one shift cycle, which the test
+# leaves between the last shift edge and the capture edge for scan_en to
+# settle
 if {$mode eq "func"} {
   # Functional operation and capture: scan multiplexers and gate test enables off
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # Scan shift: every flop loads its scan input and every clock gate is open
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # ---- Derates -----------------------------------------------------------------
