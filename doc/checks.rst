@@ -25,12 +25,10 @@ with every register and memory word at X. They read the routed netlist and
 DEF as the layout flow left them and never start the flow, so ``make final``
 must have run before. The simulator and its options are set in
 ``tools/sim.mk``, with at most 6 threads, and all results are written under
-``build/checks``. ``make eco-checks`` runs the same checks, and the other
-checks of the layout, on an ECO's netlist and DEF, with the patched RTL in
-the reset check and the results under ``build/eco1/checks``. ``make
-grade-checks`` does the same on the 950 MHz grade's layout, with the
-patched RTL and the results under ``build/g950/checks``; its bus check
-reads the grade's table of the bus plan.
+``build/checks``. The reset check reads the patched copy's RTL. ``make
+grade-checks`` runs the same checks, and the other checks of the layout, on
+the 950 MHz grade's layout, with the results under ``build/g950/checks``;
+its bus check reads the grade's table of the bus plan.
 
 The targets are listed below with their run times on the current netlist.
 

@@ -415,13 +415,13 @@ it: 7 to 13 ps at the tree stage, 9 to 15 ps at the routing stage, and at
 the final stage 4.7 to 10.7 ps on R23, which repairs nothing there, and 6
 to 12 ps on the grade, which repairs to 6 ps on the extracted routes.
 
-=====================  ========  ========  ========  =============  ========
+=====================  ========  ========  ========  ==============  ========
 Stage, ends set worst  R17       R23       R27       Margin derived  In use
-=====================  ========  ========  ========  =============  ========
-Tree stage             +4.5 ps   +4.2 ps   +4.7 ps   7 ps           7 ps
-Routing stage          +7.1 ps   +9.1 ps   +6.2 ps   12 ps          9 ps
-Final stage            +3.3 ps   +1.0 ps   +3.8 ps   6 ps           6 ps
-=====================  ========  ========  ========  =============  ========
+=====================  ========  ========  ========  ==============  ========
+Tree stage             +4.5 ps   +4.2 ps   +4.7 ps   7 ps            7 ps
+Routing stage          +7.1 ps   +9.1 ps   +6.2 ps   12 ps           9 ps
+Final stage            +3.3 ps   +1.0 ps   +3.8 ps   6 ps            6 ps
+=====================  ========  ========  ========  ==============  ========
 
 Over the three layouts the tree and final margins stand. The routing
 stage's worst, +9.1 ps on R23, falls on the results memory write-data end
@@ -645,108 +645,59 @@ degrees (``tests/cases/macro_turned.sed``), ``desc_data[1]`` moved past
 bit 127 (``tests/cases/pin_bit_moved.sed``), and ``pri_valid`` moved to
 the east edge (``tests/cases/pin_group_moved.sed``).
 
-14. ECO stage
-=============
+14. ECOs
+========
 
-A change to a released layout is made as an ECO. The released RTL, bench,
-constraints and flow stay as they are, so ``make final`` still rebuilds
-release 1.1's layout, and the change lives in a folder of its own under
-``eco/``: a patch of the RTL (``rtl.patch``), a patch of the bench and
-model (``bench.patch``) and the gate-level edits (``edits.tcl``). ``make
-eco`` applies both patches to a copy in ``build/eco1/source``, synthesizes
-the copy as the equivalence reference, and runs ``flow/eco.tcl`` on
-release 1.1's final database. The views and the project's checks of
-section 13 read the layout named by ``LAYOUT``, so ``make eco-views`` and
-``make eco-checks`` run them on the ECO's layout in ``build/eco1``. The
-next ECO needs a new folder, ``ECO=name`` on make's command line and a
-sign-off configuration of its own, but no new flow.
+The RTL and the bench are frozen (specification, section 10). A change
+after the freeze is an ECO, in a folder of its own under ``eco/``: a patch
+of the RTL (``rtl.patch``), a patch of the bench and its model
+(``bench.patch``), and the bench cases that it adds, one plusarg a line
+(``plusargs``). Make applies the patches of each ECO and of those before
+it, in order, to a copy in ``build/NAME/source``, and writes the copy's
+design description with the added cases (``scripts/patched_design.py``).
+The copy of the last ECO is the design that synthesis and the flow lay
+out, at both grades, and that sign-off reads.
 
-The stage reads the final database with both corners, removes the
-fillers and locks every cell of the start. The edits run inside an
-incremental global route. They find their objects by query (a register by
-its RTL name, a port's driver, the net on a pin) and check what they
-assume about them, so an edit that meets another netlist stops with an
-error rather than wiring the wrong net. A new cell is placed at the middle
-of the cells that it joins and legalized into the free sites nearby.
-Design rules and setup are then repaired with every start cell and every
-untouched net under ``set_dont_touch``, so repair can only size the new
-cells and buffer the touched nets. The wires of every touched net are
-removed, an incremental global route gives them new guides, and the
-detailed route runs on the whole block, loading the other wires as they
-stand.
+=======  ================================================  ===========================
+ECO      Change                                            Specification
+=======  ================================================  ===========================
+eco1     The invalidate-complete record carries the        Interface, sections 2 and 4
+         invalidate's ``ctx`` and ``all``; every leaf
+         read is normal write-back allocating
+eco2     A stream's new page request takes the place of    Interface, section 7;
+         its resolved request that still waits in the      specification, section 4.8
+         queue, and a request read for the port keeps
+         its own generation
+=======  ================================================  ===========================
 
-Hold is timed on extracted parasitics. The new paths are repaired, under
-the same restriction, if their worst hold slack at FF is below 6 ps, the
-final-stage row of the table in section 9 (3.3 ps, plus 2 ps, rounded
-up), and the touched nets are then routed and extracted again. The stage
-writes the filled database, DEF, netlist and SPEF, the stage reports of
-section 12, and ``eco.rpt``, which lists every added cell and touched
-net, the start cells moved or resized, and the worst slack of the paths
-through the new cells.
+Each ECO's cases must fail on the copy before it. ``make eco-bench-cases``
+runs ECO 1's bench on the frozen RTL, which must fail at the cache
+attribute and at the record, and on eight copies of the patched RTL that
+break the record in one way each (``tests/cases/record_*.sed``). ``make
+queue-cases`` runs ECO 2's two cases on the copy of ECO 1 alone, where
+they must fail.
 
-ECO 1 (release 1.2) has the edits below. They add no register, so no cell
-joins the clock tree or a scan chain. A new register would hang on the
-nearest leaf of the built tree and join the chain of its strip in the tree
-order of section 6; the stage has no step for that yet.
-
-=================================  ============================================
-Edit                               Cells and nets
-=================================  ============================================
-Cache attribute 4'b1111            The port buffers of ``axi_arcache[0]``,
-                                   ``[2]`` and ``[3]`` move from the
-                                   constant-0 net to the tie-high net of
-                                   bit 1. Metal only, no cell added or moved.
-Record flag                        One inverter on the QN of
-                                   ``u_tracker.u_release.read_record_q``.
-Invalidate target, bits 8 to 0     Per bit, one inverter on the QN of
-                                   ``u_ingress.port_body[i]``, beside it, and
-                                   one AO21 after the driver of lane 0's
-                                   ``pa[i]`` at the release stage, which
-                                   feeds the skid register and the output
-                                   register's select.
-Repair                             Nine buffers on the nine target wires,
-                                   which cross about 190 um of the die.
-=================================  ============================================
-
-The table gives the stage's own figures for ECO 1 beside those of the
-final stage it starts from (section 12), from ``make eco`` on 8 threads
-(run R25e, runs/r25_eco1.rst). The new paths are those through the added
-cells.
-
-==============================  ==============  ==============
-Figure                          Final stage     ECO 1
-==============================  ==============  ==============
-Worst setup slack, SS           +28.7 ps        +28.7 ps
-Worst hold slack, FF            +4.7 ps         +5.0 ps
-New paths, setup slack, SS                      +495.5 ps
-New paths, hold slack, FF                       +79.2 ps
-Cells added, moved, resized                     28, 0, 0
-Nets touched                                    49
-Hold cells added                                0
-Design area                     21,648 um2      21,650 um2
-Run time                        18 s            44 s
-==============================  ==============  ==============
-
-The edits and the repair touch no other path, and the worst hold end is
-still the results memory's write data of section 9.
+ECO 1 was first made on release 1.1's routed layout, by gate-level edits
+(``eco/eco1/edits.tcl``) that a stage of its own runs (``flow/eco.tcl``),
+and that layout is release 1.2's. No layout of this release needs them, so
+make does not run them; they run with ``make eco`` at commit 69921f6 (tag
+``release-1.3``), where section 14 of this document describes the stage.
 
 15. Speed grade of 950 MHz
 ==========================
 
-The 950 MHz grade lays out release 1.2's function, the patched copy of
-ECO 1 (section 14), at 1.052 ns at SS in the same outline, with the same
-pins and pin order. The RTL and bench stay as they are; the grade is
-closed by synthesis and layout alone. Its settings are
+The 950 MHz grade lays out the patched copy (section 14) at 1.052 ns at
+SS, in the 850 MHz layout's outline with the same pins and pin order. The
+grade is closed by synthesis and layout alone. Its settings are
 ``flow/grade_950.tcl``, which ``flow/settings.tcl`` sources last when
 ``GRADE=950``: the period (``TBU_PERIOD_PS``, which the constraints read,
 1176 ps by default), the build folder ``build/g950`` and the repairs. The
 stage scripts are shared, and every setting that the grade changes has
-the released value as its default, so ``make final`` and ``make eco``
-rebuild release 1.2's databases unchanged. ``make grade`` synthesizes the
-patched copy at the grade's period and runs the flow to the stream;
-``make grade-views``, ``grade-checks``, ``grade-ir`` and ``grade-classes``
-give its views, the project's checks, the drop analysis and the setup
-ends by class.
+the 850 MHz value as its default, so ``make final`` does not depend on the
+grade's file. ``make grade`` synthesizes the patched copy at the grade's
+period and runs the flow to the stream; ``make grade-views``,
+``grade-checks``, ``grade-ir`` and ``grade-classes`` give its views, the
+project's checks, the drop analysis and the setup ends by class.
 
 15.1 Plan from the 850 MHz layout
 ---------------------------------

@@ -320,10 +320,17 @@ DONE        Translated. Released at the head: FREE. Invalidate requeue: RETRY.
 ----------------------
 
 The queue holds page requests in the 32x46 register file and sends them in
-order on the page-request port. An entry is {write, VPN, context, stream};
-the generation of each stream's request is kept in a register a stream, which
-is enough because a stream has at most one request outstanding. The queue
-never fills, because at most 16 requests are outstanding.
+order on the page-request port. An entry is {write, VPN, context, stream}.
+A register a stream holds whether the stream has an entry in the file, its
+address and its generation. A stream raises a request only when none of its
+own is outstanding, so an entry that it still has in the file was resolved
+before it left. The new request overwrites that entry at its address, and
+the resolved one is never sent; otherwise it is appended. The file holds at
+most one entry a stream, 16 in all, and never fills. The read takes the
+entry's generation into the read stage with the word, so a request that has
+been read for the port leaves with its own generation, also when it was
+resolved meanwhile and the stream has raised another. An entry is not
+overwritten in the cycle in which the read takes it.
 
 5. Memories
 ===========
@@ -363,8 +370,11 @@ set bit writes.
 =========================
 
 There is one clock, ``clk``, in two modes. ``func`` runs 1.176 ns with
-``scan_en`` held at 0. ``shift`` runs 10 ns with ``scan_en`` held at 1.
-Capture runs at the functional clock, so ``func`` times it. Setup is met at
+``scan_en`` held at 0. ``shift`` runs 10 ns with ``scan_en`` free, so that
+it times the scan paths and also ``scan_en`` to every scan multiplexer and
+clock-gate test enable, which must settle within the shift cycle between
+the last shift edge and the capture edge. Capture runs at the functional
+clock, so ``func`` times it. Setup is met at
 SS (0.63 V, 100 C) and hold at SS and FF, with 35 ps setup and 8 ps hold
 uncertainty and 5% derates. The SRAM models are typical-only and are derated
 by 10%; figures that rest on them are estimates.
