@@ -168,10 +168,10 @@ $(eval $(call stream,$(FLOW)/final))
 .PHONY: eco-sources
 
 # $(call patched_copy,name,ECOs up to it): the copy's sources and its
-# design description, with the bench cases that the ECOs add
+# design description
 define patched_copy
 build/$(1)/source/inputs.sha256: $(BASE_RTL) $(wildcard tb/*.sv) design.json \
-  $(foreach eco,$(2),eco/$(eco)/rtl.patch eco/$(eco)/bench.patch $(wildcard eco/$(eco)/plusargs)) FORCE
+  $(foreach eco,$(2),eco/$(eco)/rtl.patch eco/$(eco)/bench.patch) FORCE
 	$$(stamp)
 
 build/$(1)/design.json: build/$(1)/source/inputs.sha256
@@ -181,7 +181,7 @@ build/$(1)/design.json: build/$(1)/source/inputs.sha256
 	  patch -s -p1 --no-backup-if-mismatch -d build/$(1)/source < eco/$$$$eco/rtl.patch || exit 1; \
 	  patch -s -p1 --no-backup-if-mismatch -d build/$(1)/source < eco/$$$$eco/bench.patch || exit 1; \
 	done
-	python3 scripts/patched_design.py design.json build/$(1)/source $(wildcard $(foreach eco,$(2),eco/$(eco)/plusargs)) > $$@
+	python3 scripts/patched_design.py design.json build/$(1)/source > $$@
 
 $(addprefix build/$(1)/source/,$(BASE_RTL)): build/$(1)/design.json ;
 endef
@@ -806,16 +806,17 @@ eco-bench-cases: eco-sources
 	$(call eco_bench_case,$(ECO_BENCH_CASES)/pa_bit_set.log,$(patsubst $(ECO_RELEASE),$(ECO_BENCH_CASES)/pa_bit_set/tbu_tracker_release.sv,$(ECO_RTL)),invalidate) || true
 	grep -m 1 "$(ECO_RECORD_FAIL) 0x0000000007 (ctx 0x07 all 0) and every other field zero, seen pa 0x0000000207 stream 0 tag 0x00 last 0 more 0 len 0 reserved 0x000$$" $(ECO_BENCH_CASES)/pa_bit_set.log
 
-# ECO 2's bench cases must fail on the copy of ECO 1 alone: a request
-# resolved while it waits must not leave twice, and forty resolved requests
-# must not overflow the queue and lose the outstanding one
+# ECO 2's bench cases, which run first in the faults test, must fail on the
+# copy of ECO 1 alone: a request resolved while it waits must not leave
+# twice, and forty resolved requests must not overflow the queue and lose
+# the outstanding one
 QUEUE_CASES := $(ECO_BUILD)/queue_cases
 QUEUE_RTL   := $(addprefix build/eco1/source/,$(BASE_RTL))
 
 queue-cases: eco-sources build/eco1/design.json
 	rm -rf $(QUEUE_CASES)
 	mkdir -p $(QUEUE_CASES)
-	$(call eco_bench_case,$(QUEUE_CASES)/resolved.log,$(QUEUE_RTL),pri_resolved) || true
-	grep -m 1 "^BENCH FAIL: cycle [0-9]*: pri: second page request of stream 0 while vpn 0x00023450 gen 2 is outstanding" $(QUEUE_CASES)/resolved.log
-	$(call eco_bench_case,$(QUEUE_CASES)/refill.log,$(QUEUE_RTL),pri_refill) || true
-	grep -m 1 "^BENCH FAIL: cycle [0-9]*: pri refill: request stream 0 .* gen 10 .* matches no round after round 39" $(QUEUE_CASES)/refill.log
+	$(call eco_bench_case,$(QUEUE_CASES)/faults.log,$(QUEUE_RTL),faults) || true
+	grep -m 1 "^BENCH FAIL: cycle [0-9]*: pri: second page request of stream 0 while vpn 0x00023450 gen 2 is outstanding" $(QUEUE_CASES)/faults.log
+	grep -m 1 "^BENCH FAIL: cycle [0-9]*: pri resolved: R2 (stream 0 ctx 0x35 vpn 0x00023450 gen 2) sent again" $(QUEUE_CASES)/faults.log
+	grep -m 1 "^BENCH FAIL: cycle [0-9]*: pri refill: request stream 0 .* matches no round after round 39" $(QUEUE_CASES)/faults.log

@@ -55,7 +55,7 @@ index 7bf9373..8c3b270 100644
        id_busy[s] = 1'b0;
      end
 diff --git a/tb/tbu_tb.sv b/tb/tbu_tb.sv
-index d7d6a7e..440c1de 100644
+index d7d6a7e..882a134 100644
 --- a/tb/tbu_tb.sv
 +++ b/tb/tbu_tb.sv
 @@ -789,6 +789,8 @@ module tbu_tb;
@@ -81,7 +81,7 @@ index d7d6a7e..440c1de 100644
    endtask
  
 +  // ==========================================================================
-+  // Test: pri_resolved
++  // Faults: page request resolved while it waits
 +  // ==========================================================================
 +
 +  function automatic logic [63:0] request_word(int stream, logic [7:0] ctx, logic [31:0] vpn, logic [3:0] gen,
@@ -179,7 +179,7 @@ index d7d6a7e..440c1de 100644
 +  endtask
 +
 +  // ==========================================================================
-+  // Test: pri_refill
++  // Faults: page-request queue refilled
 +  // ==========================================================================
 +
 +  // Stream 0 faults with pri_ready low and is resolved every ROUND_CYCLES
@@ -278,12 +278,16 @@ index d7d6a7e..440c1de 100644
    // ==========================================================================
    // Run
    // ==========================================================================
-@@ -3518,6 +3717,8 @@ module tbu_tb;
-       "backpressure": test_backpressure();
-       "context":      test_context();
-       "mix":          test_mix();
-+      "pri_resolved": test_pri_resolved();
-+      "pri_refill":   test_pri_refill();
-       default:        model.fail($sformatf("unknown test %s", test_name));
-     endcase
-     finish_run();
+@@ -3509,7 +3708,11 @@ module tbu_tb;
+       "workload":     test_workload();
+       "latency":      test_latency();
+       "walk":         test_walk();
+-      "faults":       test_faults();
++      "faults": begin
++        test_pri_resolved();
++        test_pri_refill();
++        test_faults();
++      end
+       "perm":         test_perm();
+       "invalidate":   test_invalidate();
+       "missfull":     test_missfull();

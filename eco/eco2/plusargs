@@ -1,2 +1,0 @@
-+test=pri_resolved
-+test=pri_refill
