@@ -629,11 +629,11 @@ bus-predict:
 # Speed grade
 # ============================================================================
 
-# A speed grade lays out release 1.2's function, the patched copy of the
-# ECO, at a period of its own, from synthesis on, in a build folder of its
-# own. Its settings, flow/grade_NAME.tcl, change what differs from
-# flow/settings.tcl; the flow's scripts are shared, and the released
-# layouts do not depend on a grade's settings.
+# A speed grade lays out the patched copy at a period of its own, from
+# synthesis on, in a build folder of its own. Its settings,
+# flow/grade_NAME.tcl, change what differs from flow/settings.tcl; the
+# flow's scripts are shared, and the 850 MHz layout does not depend on a
+# grade's settings.
 GRADE_NAME  ?= 950
 GRADE_BUILD := build/g$(GRADE_NAME)
 GRADE_FLOW  := $(GRADE_BUILD)/flow

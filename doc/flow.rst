@@ -555,9 +555,10 @@ timing would be needed: sign-off times the whole block at once.
 12. Results
 ===========
 
-The figures below come from one run of ``make final`` from synthesis, on
-8 threads, at commit 35ab752 (run R23, runs/r23_hold.rst), whose flow is
-that of release 1.1. Slack includes the 35 ps setup and 8 ps hold
+The figures below come from one run of ``make final`` from synthesis of
+the patched copy (section 14), on 8 threads, at commit b675159 (run R30,
+runs/r30_eco2.rst). A clean clone built the same synthesized netlist and
+final DEF, byte for byte. Slack includes the 35 ps setup and 8 ps hold
 uncertainty and the derates. The placed figures have an ideal clock,
 those of the tree and routing stages estimated wires, and the final ones
 extracted parasitics.
@@ -565,60 +566,48 @@ extracted parasitics.
 ==========================  ==========  ==========  ==========  ==========
 Figure                      Placed      Tree        Routed      Final
 ==========================  ==========  ==========  ==========  ==========
-Worst setup slack, SS       +20.1 ps    +39.7 ps    +17.3 ps    +28.7 ps
-Worst setup slack, FF                   +256.1 ps   +249.6 ps   +262.8 ps
+Worst setup slack, SS       +16.0 ps    +41.1 ps    +27.3 ps    +48.2 ps
+Worst setup slack, FF                   +248.0 ps   +251.2 ps   +261.9 ps
 Total negative slack        0           0           0           0
-Worst hold slack, SS                    +14.9 ps    +20.8 ps    +25.7 ps
-Worst hold slack, FF                    +7.3 ps     +9.0 ps     +4.7 ps
-Hold buffers added                      322         137
-Design area                 21,255 um2  21,629 um2  21,648 um2  21,648 um2
+Worst hold slack, SS                    +14.2 ps    +22.3 ps    +22.4 ps
+Worst hold slack, FF                    +7.2 ps     +9.0 ps     +6.0 ps
+Hold buffers added                      274         111
+Design area                 21,223 um2  21,608 um2  21,597 um2  21,597 um2
 Utilization                 57 %        58 %        58 %        58 %
 Global route overflow                               0
 Router violations                                   0
-Run time                                32 s        40 s        10 s
+Run time                                31 s        33 s        7 s
 ==========================  ==========  ==========  ==========  ==========
 
-Global routing ends without overflow. Against the 75 % capacity, four
-gcell edges are over by one track each before the repairs and one after,
-each with free tracks left. Setup slack reads lower on the global-route
-estimates of the routing stage than with the extracted parasitics of the
-final stage. Release 1.0's layout (R17) had 6,289 hold buffers, +23.4 ps
-of final setup slack and 22,075 um2.
+Global routing ends without overflow. Against the 75 % capacity, twelve
+gcell edges are over by one track each after the repairs, each with free
+tracks left. The final DEF holds 385 hold buffers, against 459 in release
+1.2's layout. Setup slack reads lower on the global-route estimates of the
+routing stage than with the extracted parasitics of the final stage.
 
-The whole sign-off passes on the final layout: run R23, ``make signoff``
-from a clean checkout of commit 4f7a09e with 12 parallel checks, in
-33 minutes. The table gives its figures beside release 1.0's (R17).
+The whole sign-off passes on the final layout: run R30, ``make signoff``
+in a clean clone, with 7 parallel checks at each of the two levels side
+by side, in 54 minutes. The table gives its figures beside release 1.2's
+layout (R25, the ECO on release 1.1's layout).
 
 ==================================  ================  ================
-Figure (sign-off)                   Release 1.1       Release 1.0
+Figure (sign-off)                   R30, 850 MHz      Release 1.2
 ==================================  ================  ================
-Worst setup slack, SS               +35.7 ps          +29.6 ps
-Worst hold slack, FF                +4.4 ps           +10.0 ps
-Mean clock arrival, SS              260 ps            256 ps
-Mean clock arrival, FF              152 ps            150 ps
-Register skew, worst corner         33.6 ps           24.6 ps
-Port registers from the mean        13.7 ps           11.4 ps
-Clock slew, TT                      34.5 ps           34.4 ps
+Worst setup slack, SS               +57.2 ps          +35.7 ps
+Worst hold slack, FF                +6.3 ps           +4.6 ps
+Mean clock arrival, SS              271 ps            260 ps
+Register skew, worst corner         26.2 ps           33.7 ps
+Port registers from the mean        13.4 ps           13.7 ps
+Clock slew, TT                      32.5 ps           34.5 ps
 Router violations                   0                 0
-Static drop, VDD / VSS              2.75 % / 2.12 %   2.74 % / 2.12 %
-Power, TT, workload                 157.6 mW          157.6 mW
-Signal wire                         777,854 um        751,652 um
+Static drop, VDD / VSS              2.73 % / 2.14 %   2.75 % / 2.12 %
+Power, TT, workload                 157.9 mW          157.6 mW
+Signal wire                         780,122 um        779,589 um
 ==================================  ================  ================
 
-A clean checkout rebuilds the same layout: R23's ``make signoff`` started
-from an empty build folder, and its synthesized netlist and routed and
-final DEFs were equal byte for byte to those of the working checkout's
-build of the same flow, on 8 threads. The pin files it wrote equal those
-of release 1.0.
-
-Release 1.0 is commit 701dafc (tag ``release-1.0``), whose flow and layout
-are those of df3cc1b. Its release run R18 (``make release``, the whole
-sign-off with the release bars, runs/r18_release.rst) passed with the same
-figures.
-
-Release 1.1 (tag ``release-1.1``) has the flow and layout of 4f7a09e. Its
-release run R24 (runs/r24_release.rst) passed with nothing open and the
-figures of R23.
+Releases 1.0 (commit 701dafc, runs R17 and R18), 1.1 (991acd8, R23 and
+R24), 1.2 (6e88f68, R25 and R26) and 1.3 (69921f6, R28 and R29) build from
+their tags.
 
 13. Checks
 ==========
@@ -776,54 +765,52 @@ therefore planned from the grade's own drop map (``make grade-ir``,
 which runs the drop analysis with the estimates as given and scaled),
 where it is worst, not by widening every strap.
 
-15.2 First layout
------------------
+15.2 Layout
+-----------
 
-The first layout of the grade (run R27, runs/r27_grade_950.rst) met the
-period, so it is the grade's layout. Its settings carry the first and
-second fix of the plan: synthesis at 1.052 ns, setup repair at the grade's
-period in every stage at the layout tool's high effort, and after detailed
-routing a repair on the extracted routes (``routed_repair_rounds``), with
-hold to the final stage's margin of 6 ps. The third cause of the plan was
-a misreading. The gap between the launch and capture clocks on the miss
-table's worst paths is mostly the 5 % derates on the two clock paths, and
-the miss table's registers are clocked at the block's mean, so no skew
-was spent on purpose. The picture shows the final layout.
+The grade's settings carry the first and second fix of the plan:
+synthesis at 1.052 ns, setup repair at the grade's period in every stage
+at the layout tool's high effort, and after detailed routing a repair on
+the extracted routes (``routed_repair_rounds``), with hold to the final
+stage's margin of 6 ps. The third cause of the plan was a misreading. The
+gap between the launch and capture clocks on the miss table's worst paths
+is mostly the 5 % derates on the two clock paths, and the miss table's
+registers are clocked at the block's mean, so no skew is spent on purpose.
+The first layout with these settings met the period (run R27), and so
+does the layout of the patched copy of ECO 2 (run R30,
+runs/r30_eco2.rst). The picture shows the final layout of R30.
 
 .. image:: layout_950.png
    :alt: Final layout of the 950 MHz grade
 
-The table gives the grade's sign-off figures beside release 1.2's
-(R25, level ``tbu_eco1``). The clock figures come from ``make
-grade-checks``, the drop with scaled estimates from ``make grade-ir``.
+The table gives the grade's sign-off figures beside those of the 850 MHz
+layout, both from R30. The clock figures come from ``make grade-checks``
+and ``make own-checks``, the drop with scaled estimates from ``make
+grade-ir``.
 
 ==================================  ================  ================
-Figure                              950 MHz grade     Release 1.2
+Figure                              950 MHz grade     850 MHz
 ==================================  ================  ================
 Period at SS                        1.052 ns          1.176 ns
-Worst setup slack, SS               +30.0 ps          +35.7 ps
-Worst hold slack, FF / TT / SS      +5.4 / +13.4 /    +4.6 / +16.5 /
-                                    +15.3 ps          +25.6 ps
-Insertion, latest sink, SS          252.4 ps          278.8 ps
-Skew over every sink, SS            35.9 ps           54.6 ps
-Register skew, SS (sign-off)        28.1 ps           33.7 ps
-Hold buffers                        409               459
-SLVT share of cells                 10.7 %            2.6 %
-Standard-cell area                  12,739 um2        12,574 um2
-Signal wire                         744,850 um        779,589 um
-Power, TT, workload                 167.3 mW          157.6 mW
-Standard-cell leakage, TT           183.7 uW          77.7 uW (R23)
-Drop, VDD / VSS, sign-off           2.64 / 2.31 %     2.75 / 2.12 %
-Drop, VDD / VSS, scaled estimates   2.59 / 2.47 %
+Worst setup slack, SS               +42.3 ps          +57.2 ps
+Worst hold slack, FF / TT / SS      +5.3 / +11.5 /    +6.3 / +16.4 /
+                                    +15.9 ps          +25.5 ps
+Insertion, latest sink, SS          267.7 ps          284.3 ps
+Skew over every sink, SS            41.6 ps           39.8 ps
+Register skew, SS (sign-off)        31.6 ps           26.2 ps
+Hold buffers                        377               385
+SLVT share of cells                 9.3 %             4.9 %
+Standard-cell area                  12,568 um2        12,522 um2
+Signal wire                         744,949 um        780,122 um
+Power, TT, workload                 167.3 mW          157.9 mW
+Standard-cell leakage, TT           163.7 uW          100.2 uW
+Drop, VDD / VSS, sign-off           2.96 / 2.32 %     2.73 / 2.14 %
+Drop, VDD / VSS, scaled estimates   2.92 / 2.28 %
 ==================================  ================  ================
 
 The drop with scaled estimates is the flow's own analysis, which reads
-2.49 and 2.42 % with the estimates as given, so scaling adds 0.10 and
-0.05 points. The worst VDD point lies at results memory 3 in both, not at
-the clock buffer of metadata memory 0 as in release 1.2, and every rail
-stays under 3 % with the released grid, so the grid is unchanged. The
-grade's tree is shorter than release 1.2's because the memory buffers hang
-on short nets (6 to 38 um from their drivers, against 76 to 87 um on
-release 1.1's worst net); its register skew comes from the tree's own
-balance between a nearly unloaded BUFx12f branch (225.7 ps) and branches
-of BUFx4f that feed the metadata memories' buffers (252.4 ps).
+2.84 and 2.21 % with the estimates as given, so scaling adds 0.08 and
+0.07 points. The worst VDD point lies at the clock buffer of metadata
+memory 0 in both grades, and every rail stays under 3 % with the
+released grid, so the grid is unchanged. The grade's VDD drop in sign-off
+leaves 0.04 points below the limit.

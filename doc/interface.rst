@@ -574,8 +574,8 @@ simply completes the offered request.
 ===============
 
 Every port is registered inside the block. The figures of this section come
-from ``make views`` and its checks on the final layout of run R23, release
-1.1 (pin plan of the specification, section 9.1, and the bus plan). They are timed with
+from ``make views`` and its checks on the 850 MHz final layout of run R30
+(pin plan of the specification, section 9.1, and the bus plan). They are timed with
 extracted parasitics, 5 % derates and the uncertainties of
 ``constraints/tbu.sdc``, each gate's inputs one by one as OpenSTA times them.
 
@@ -593,12 +593,12 @@ pin.
 =======  ============  =================  =================  ===================================
 Corner   Mean arrival  Reference, early   Reference, late    Driver to the ``clk`` pin
 =======  ============  =================  =================  ===================================
-SS       258.6 ps      237.1 ps           280.2 ps           10.6 ps early, 13.6 ps late
-FF       151.3 ps      140.4 ps           162.2 ps           5.2 ps early, 6.4 ps late
+SS       270.5 ps      250.1 ps           291.0 ps           11.4 ps early, 14.3 ps late
+FF       160.2 ps      147.1 ps           173.4 ps           5.4 ps early, 6.6 ps late
 =======  ============  =================  =================  ===================================
 
-The reference is ``u_xbar.g_pipe[0].read_entry[44]`` at SS and
-``u_tracker.g_stream[0].g_slot[5].index_q[3]`` at FF. Early and late arrivals differ by the
+The reference is ``u_xbar.g_queue[1].u_queue.g_slot[0].entry[35]`` at SS
+and ``u_expander.g_stream[8].g_slot[0].progress[11]`` at FF. Early and late arrivals differ by the
 derates on the tree.
 
 11.2 Port budgets
@@ -611,7 +611,7 @@ late reference arrival, and an output must be ready at its pin the external
 delay before the next early reference arrival. The minimum external delay
 is 0 on every port. What is left of the period after the external delay and
 the 35 ps setup uncertainty is the block's own time between the pin and its
-port register, so on ``desc_*`` the block was closed with up to
+port register, so on ``desc_*`` the block is closed with up to
 1,176 - 530 - 35 = 611 ps inside.
 
 The table gives the external delay and the time inside for each interface,
@@ -622,29 +622,30 @@ register's setup time and the offset of its clock from the reference.
 ==============  =====  ===  ========  ======  =========  =========  =========  =========
 Ports           Edge   Dir  External  Inside  Used, SS   Slack, SS  Used, FF   Slack, FF
 ==============  =====  ===  ========  ======  =========  =========  =========  =========
-``desc_*``      West   in   530 ps    611 ps  557.5 ps   +53.5 ps   293.8 ps   +317.2 ps
-``desc_*``      West   out  530 ps    611 ps  466.6 ps   +144.4 ps  206.0 ps   +405.0 ps
-``out_*``       East   in   590 ps    551 ps  443.7 ps   +107.3 ps  229.8 ps   +321.2 ps
-``out_*``       East   out  590 ps    551 ps  322.8 ps   +228.2 ps  146.8 ps   +404.2 ps
-``axi_*``       East   in   640 ps    501 ps  381.7 ps   +119.3 ps  198.6 ps   +302.4 ps
-``axi_*``       East   out  640 ps    501 ps  346.7 ps   +154.3 ps  158.9 ps   +342.1 ps
-``ptw_*``       North  in   640 ps    501 ps  374.0 ps   +127.0 ps  195.8 ps   +305.2 ps
-``ptw_*``       North  out  640 ps    501 ps  312.3 ps   +188.7 ps  143.1 ps   +357.9 ps
-``pri_*``       North  in   640 ps    501 ps  393.3 ps   +107.7 ps  190.7 ps   +310.3 ps
-``pri_*``       North  out  640 ps    501 ps  251.9 ps   +249.1 ps  114.3 ps   +386.7 ps
-``rst_n``       South  in   640 ps    501 ps  208.8 ps   +292.2 ps  104.0 ps   +397.0 ps
-``scan_*``      South  in   640 ps    501 ps  308.3 ps   +192.7 ps  135.0 ps   +366.0 ps
-``scan_*``      South  out  640 ps    501 ps  383.2 ps   +117.8 ps  177.4 ps   +323.6 ps
+``desc_*``      West   in   530 ps    611 ps  521.5 ps   +89.5 ps   281.0 ps   +330.0 ps
+``desc_*``      West   out  530 ps    611 ps  394.2 ps   +216.8 ps  198.4 ps   +412.6 ps
+``out_*``       East   in   590 ps    551 ps  420.4 ps   +130.6 ps  224.2 ps   +326.8 ps
+``out_*``       East   out  590 ps    551 ps  309.3 ps   +241.7 ps  144.8 ps   +406.2 ps
+``axi_*``       East   in   640 ps    501 ps  353.6 ps   +147.4 ps  197.6 ps   +303.4 ps
+``axi_*``       East   out  640 ps    501 ps  332.1 ps   +168.9 ps  159.3 ps   +341.7 ps
+``ptw_*``       North  in   640 ps    501 ps  398.1 ps   +102.9 ps  212.1 ps   +288.9 ps
+``ptw_*``       North  out  640 ps    501 ps  309.8 ps   +191.2 ps  148.8 ps   +352.2 ps
+``pri_*``       North  in   640 ps    501 ps  370.0 ps   +131.0 ps  188.7 ps   +312.3 ps
+``pri_*``       North  out  640 ps    501 ps  229.3 ps   +271.7 ps  113.3 ps   +387.7 ps
+``rst_n``       South  in   640 ps    501 ps  216.0 ps   +285.0 ps  105.9 ps   +395.1 ps
+``scan_*``      South  in   640 ps    501 ps  299.9 ps   +201.1 ps  142.7 ps   +358.3 ps
+``scan_*``      South  out  640 ps    501 ps  290.9 ps   +210.1 ps  143.7 ps   +357.3 ps
 ==============  =====  ===  ========  ======  =========  =========  =========  =========
 
 The worst hold slack at the ports, with the external delay at 0, is
-+28.1 ps at SS and +10.0 ps at FF, both on the scan inputs.
++25.8 ps at SS on the walker link's inputs and +5.9 ps at FF on the
+descriptor inputs.
 The output figures above include the reconvergence credit that the timer
 gives between the launching register and the reference register. A parent
 that times the block from the hand-off constraints (section 11.4) gets no
-such credit and reads the output slacks 5 to 16 ps lower. Inside the block
-the worst hold slack is +4.4 ps at FF in sign-off, on the write data of a
-results memory, so a parent that times the block flat has little hold
+such credit and reads the output slacks 6 to 21 ps lower. The worst hold
+slack in sign-off is +6.3 ps at FF, from ``desc_data[22]`` at its minimum
+external delay of 0, so a parent that times the block flat has little hold
 margin there for its own effects.
 
 11.3 Timing views
@@ -675,18 +676,36 @@ interface passes at both corners.
 ================  ============================  ============================
 Check             SS view                       FF view
 ================  ============================  ============================
-Input setup       +61.4 ps, ``desc_data``       +306.2 ps, ``axi_arready``
-Input hold        +25.8 ps, ``scan_in``         +8.7 ps, ``scan_in``
-Output, latest    +115.0 ps, ``scan_out``       +318.2 ps, ``scan_out``
-Output, earliest  +74.7 ps, ``scan_out``        +30.5 ps, ``scan_out``
+Input setup       +95.6 ps, ``desc_data``       +292.7 ps, ``ptw_req_ready``
+Input hold        +25.7 ps, ``ptw_rsp_data``    +6.8 ps, ``desc_data``
+Output, latest    +155.3 ps, ``axi_arvalid``    +337.2 ps, ``axi_arvalid``
+Output, earliest  +74.4 ps, ``out_data``        +26.0 ps, ``out_data``
 ================  ============================  ============================
 
 The 107 pins without an arc are the constant AXI attributes, the unread
 input bits of section 5.1 and section 3, ``axi_rlast``, and ``scan_en``,
 which the functional mode holds at 0. The check first runs the SS view
 against figures in which the external delay of the ``desc_*`` inputs is
-raised to 700 ps, and must fail there. It does, by -108.6 ps on
-``desc_data[122]``.
+raised to 700 ps, and must fail there. It does, by -74.5 ps on
+``desc_data[124]``.
+
+``scan_en`` drives the scan multiplexer of every flip-flop and the test
+enable of every clock gate, 16,017 pins, and is timed in the shift mode,
+which the views leave out. The parent must drive it from a register of
+``clk`` so that it changes at most 3 ns after the reference arrival of
+section 11.1 (its external delay in shift) and not before that arrival,
+and must leave one 10 ns shift cycle between the last shift edge and the
+capture edge for it to settle. With that, the block's own paths leave the
+margins below (``make scan-enable``, which times the routed netlist in
+OpenSTA one corner at a time). Sign-off's slack check times the same
+paths.
+
+=======  ====================  ===============  ====================  ===============
+Grade    Setup, SS             Hold, SS         Setup, FF             Hold, FF
+=======  ====================  ===============  ====================  ===============
+850 MHz  +6,519.9 ps           +50.8 ps         +6,727.6 ps           +31.0 ps
+950 MHz  +6,603.7 ps           +64.6 ps         +6,755.2 ps           +38.3 ps
+=======  ====================  ===============  ====================  ===============
 
 11.4 Hand-off constraints
 -------------------------
@@ -711,13 +730,13 @@ and no output reads more than 1 ps better. The results are given below.
 Corner   Worst setup slack     Worst hold slack      Inputs, worst   Outputs, lower by
          (layout / parent)     (layout / parent)     difference
 =======  ====================  ====================  ==============  ===================
-SS       +28.86 / +28.96 ps    +25.68 / +25.69 ps    0.15 ps         10.5 to 16.2 ps
-FF       +302.45 / +302.65 ps  +4.74 / +4.82 ps      0.21 ps         5.4 to 15.3 ps
+SS       +48.71 / +48.78 ps    +25.83 / +25.85 ps    0.19 ps         11.3 to 21.2 ps
+FF       +288.93 / +289.00 ps  +5.93 / +5.97 ps      0.08 ps         5.7 to 9.2 ps
 =======  ====================  ====================  ==============  ===================
 
 The check first runs on the SS file without the output delays of the walker
 requests and must fail there, and it does: ``check_setup`` reports the
-walker-request outputs without a delay (134 lines in R23).
+walker-request outputs without a delay (134 lines in R30).
 
 11.5 Links and reset
 --------------------

@@ -50,4 +50,8 @@ R27e  final, 950 MHz      +25.6       0       +6.3   0         0    21814  73,99
 R27   sign-off, tbu_950   +30.0       0       +5.4             0    21814  73,998  r27_grade_950.rst
 R28   whole sign-off, 3   +30.0       0       +5.4             0    21814  73,998  r28_signoff.rst
 R29   release run, 3      +30.0       0       +5.4             0    21814  73,998  r29_release.rst
+R30e  final, ECO 2        +48.2       0       +6.0   0         0    21597  73,080  r30_eco2.rst
+R30g  final, 950, ECO 2   +17.1       0       +6.4   0         0    21644  73,877  r30_eco2.rst
+R30   whole sign-off, 2   +57.2       0       +6.3             0    21597  73,080  r30_eco2.rst
+R30   sign-off, tbu_950   +42.3       0       +5.3             0    21644  73,877  r30_eco2.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================

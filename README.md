@@ -13,79 +13,71 @@ macros, signed off at 850 MHz and in a 950 MHz speed grade.
 The 950 MHz grade's layout is shown in doc/flow.rst, section 15
 (doc/layout_950.png).
 
-This is release 1.3 of the block, tagged `release-1.3`. It holds release
-1.2's function in two speed grades that take the same slot: the same
-outline, pins and pin order.
+The design is the frozen RTL with two ECOs, applied as patches to a copy
+(`eco/eco1/`, `eco/eco2/`; doc/flow.rst, section 14):
 
-* **850 MHz (1.176 ns at SS), release 1.2's layout.** Release 1.1's
-  layout with ECO 1 (sign-off level `tbu_eco1`). `make final` and `make eco`
-  rebuild it byte for byte.
-* **950 MHz (1.052 ns at SS), the new grade** (sign-off level `tbu_950`).
-  It is a new layout of the same patched RTL from synthesis on, with no RTL
-  or bench change. Its settings are one file, `flow/grade_950.tcl`, and the
-  stage scripts are shared (doc/flow.rst, section 15, which also shows its
-  layout). It met its period at the first attempt (run R27,
-  runs/r27_grade_950.rst). Synthesis and every setup repair aim at the
-  grade's period, at the layout tool's higher effort, and a hold repair runs
-  on the extracted routes.
+* ECO 1: the invalidate-complete record carries the `ctx` and `all` of
+  the invalidate that it completes in `pa` bits 7:0 and 8, and every leaf
+  read has `axi_arcache` = 4'b1111 (interface specification, sections 2
+  and 4).
+* ECO 2: the page-request queue holds at most one request a stream. A
+  stream's new request takes the place of its resolved request that still
+  waits in the queue, and a request already read for the port leaves with
+  the generation that it was raised with (interface specification,
+  section 7; specification, section 4.8).
 
-`make signoff` from a clean checkout gave SIGNOFF PASS at all three levels,
-`tbu`, `tbu_eco1` and `tbu_950` (run R28, runs/r28_signoff.rst), and the
-project's own checks passed on the three layouts. The release run
-(`make release`, run R29, runs/r29_release.rst) gave SIGNOFF PASS at the
-three levels with nothing open and every recorded figure equal to
-runs/signoff.csv.
+Both grades are laid out from that copy from synthesis on, in one slot:
+the same outline, ports, pins and pin order. The 850 MHz layout is the
+sign-off level `tbu` (`make final`), the 950 MHz grade the level
+`tbu_950` (`make grade`, settings in `flow/grade_950.tcl`). The shift
+mode of the constraints leaves `scan_en` free, so sign-off times its
+paths to every scan multiplexer and clock-gate test enable at 10 ns with
+its 3 ns budget, beside the scan paths; the functional mode holds it at
+0. Interface section 11.3 gives integrators its requirement.
 
-ECO 1 (release 1.2) changed two things at the ports (interface
-specification, sections 2 and 4):
-
-* The invalidate-complete record carries the `ctx` and `all` of the
-  invalidate that it completes in `pa` bits 7:0 and 8.
-* Every leaf read has `axi_arcache` = 4'b1111 (normal, write-back, read and
-  write allocate).
-
-It was made as an ECO on release 1.1's routed layout. Its RTL and bench
-changes are patches in `eco/eco1/` that make applies to a copy, and its
-gate-level edits run as a stage of their own (doc/flow.rst, section 14):
-28 cells added, none moved, 63 nets rerouted (runs R25 and R26,
-runs/r25_eco1.rst and runs/r26_release.rst). Release 1.1 (commit 991acd8,
-tag `release-1.1`, runs R23 and R24) and release 1.0 (commit 701dafc, tag
-`release-1.0`, runs R17 and R18) build from their tags.
+`make signoff` gave SIGNOFF PASS at both levels (run R30,
+runs/r30_eco2.rst), and the project's own checks passed on both layouts
+after the bus plan was predicted again from R30's tree databases. ECO 1's
+gate-level edits (`eco/eco1/edits.tcl`) and the stage that runs them
+(`flow/eco.tcl`) made release 1.2 from release 1.1's routed layout; no
+layout here needs them, so make does not run them, and they run with
+`make eco` at commit 69921f6 (tag `release-1.3`). Releases 1.0 to 1.3
+build from their tags (`release-1.0` to `release-1.3`).
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
 with extracted parasitics, 5% derates and 35/8 ps uncertainty. Paths
 through the memories rest on their typical-only views and are estimates.
-The 950 MHz grade's figures are those of its whole sign-off in run R27
-(runs/r27_grade_950.rst), which R28 repeated from a clean checkout; release
-1.2's are those of the level `tbu_eco1` in run R25 (runs/r25_eco1.rst).
+Every figure comes from run R30 (runs/r30_eco2.rst): sign-off, or the
+command named in the last column on the same layouts.
 
-| Target | Limit | 950 MHz grade (release 1.3) | 850 MHz (release 1.2) | Source |
+| Target | Limit | 850 MHz (`tbu`) | 950 MHz grade (`tbu_950`) | Source |
 |---|---|---|---|---|
-| Clock | 950 MHz (1.052 ns) for the grade; 850 MHz (1.176 ns) | setup +30.0 ps at SS (func), +6.52 ns in shift at 10 ns | +35.7 ps, +6.41 ns | sign-off |
-| Hold, every corner and mode | >= 0 | +5.4 ps at FF, +13.4 ps at TT, +15.3 ps at SS | +4.6, +16.5, +25.6 ps | sign-off |
-| Hold buffers | at most 3,100 | 409 | 459 | final DEF |
-| Insertion delay | <= 350 ps | 252.4 ps SS, 148.1 ps FF (latest sink, memories included) | 278.8, 163.3 ps | `make grade-checks`, `make eco-checks` |
-| Skew | <= 80 ps | 35.9 ps SS, 22.5 ps FF over every sink; 28.1 ps over registers, port registers within 13.0 ps of the mean | 54.6, 35.9; 33.7; 13.7 ps | own clock check, sign-off |
+| Clock | 850 MHz (1.176 ns); 950 MHz (1.052 ns) for the grade | setup +57.2 ps at SS (func), +6.44 ns in shift at 10 ns | +42.3 ps, +6.55 ns | sign-off |
+| Hold, every corner and mode | >= 0 | +6.3 ps at FF, +16.4 ps at TT, +25.5 ps at SS | +5.3, +11.5, +15.9 ps | sign-off |
+| Scan enable in shift, budget 3 ns | >= 0 | setup +6.52 ns at SS, hold +31.0 ps at FF, 16,017 endpoints | +6.60 ns, +38.3 ps | sign-off (slack), `make scan-enable` |
+| Hold buffers | at most 3,100 | 385 | 377 | final DEF |
+| Insertion delay | <= 350 ps | 284.3 ps SS, 171.3 ps FF (latest sink, memories included) | 267.7, 154.7 ps | `make own-checks`, `make grade-checks` |
+| Skew | <= 80 ps | 39.8 ps SS, 27.1 ps FF over every sink; 26.2 ps over registers, port registers within 13.4 ps of the mean | 41.6, 21.7; 31.6; 13.2 ps | own clock check, sign-off |
 | Sustained hit-only workload | >= 3,000 per 1,000 cycles | 3,977 on RTL, synthesized and final netlists | 3,977 | bench, gate simulation |
 | IOTLB hit latency | <= 10 cycles | 9 | 9 | bench, gate simulation |
-| Static drop per rail, memory estimates as given | <= 3% | 2.64% VDD, 2.31% VSS (sign-off); 2.49%, 2.42% (the flow's own analysis) | 2.75%, 2.12% (sign-off) | sign-off, `make grade-ir` |
-| Static drop, estimates scaled by 950/850 | <= 3% | 2.59% VDD, 2.47% VSS (the flow's own analysis) | | `make grade-ir` |
-| Power at TT on the workload | none stated | 167.3 mW at 950 MHz; standard cells 17.1 mW | 157.6 mW; standard cells 15.0 mW | sign-off |
-| Standard-cell leakage at TT | none stated | 184 uW (153 uW of it SLVT) | 78 uW (release 1.1) | sign-off, by instance |
-| SLVT share | <= 32% of cells | 10.7% of 85,364 | 2.6% of 83,030 | `make vt-check` |
-| Standard-cell area | none stated | 12,739 um2 (sign-off), 21,814 um2 design area with the macros | 12,574, 21,650 um2 | sign-off, flow |
-| Signal wire | none stated | 744,850 um | 779,589 um | sign-off |
-| Outline and pins | release 1.2's slot | same outline, ports, pins and pin order (frozen against release 1.2's DEF); pin files and LEF pins unchanged | 246.726 x 155.250 um (38,304 um2) | sign-off |
+| Static drop per rail, memory estimates as given | <= 3% | 2.73% VDD, 2.14% VSS | 2.96%, 2.32% (sign-off); 2.84%, 2.21% (the flow's own analysis) | sign-off, `make grade-ir` |
+| Static drop, estimates scaled by 950/850 | <= 3% | | 2.92% VDD, 2.28% VSS (the flow's own analysis) | `make grade-ir` |
+| Power at TT on the workload | none stated | 157.9 mW; standard cells 15.3 mW | 167.3 mW at 950 MHz; standard cells 17.2 mW | sign-off |
+| Standard-cell leakage at TT | none stated | 100 uW (76 uW of it SLVT) | 164 uW (133 uW of it SLVT) | sign-off, by instance |
+| SLVT share | <= 32% of cells | 4.9% of 82,137 | 9.3% of 82,322 | `make vt-check` |
+| Standard-cell area | none stated | 12,522 um2 (sign-off), 21,597 um2 design area with the macros | 12,568, 21,644 um2 | sign-off, flow |
+| Signal wire | none stated | 780,122 um | 744,949 um | sign-off |
+| Outline and pins | the slot of release 1.2 | 246.726 x 155.250 um (38,304 um2); pin files equal to the committed ones | same outline, ports, pins and pin order (frozen against the 850 MHz DEF) | sign-off |
 | Signal layers | M1 to M7 | M2 to M7; no opens, shorts or router violations | same | sign-off |
 | DRC, LVS | clean | pass; DRC on 80 of 400 windows, with the rule classes that stock blocks break not judged; LVS by tracing metal to pins, the kit has no device deck | pass | sign-off |
-| Cells | estimate 50,000, ceiling 100,000 | the patched copy synthesizes to 73,998 standard cells at 1.052 ns (LANES = 4), 19 memories | 73,196 at 1.176 ns; layout of 73,756 and 28 added | sign-off |
-| Scan | 16 chains, full scan | 16 chains, shift passes on the final netlist | same | `make grade-checks` |
-| Equivalence | proved | patched RTL to the grade's synthesized and final netlists | patched RTL to its netlist and the ECO's | sign-off |
+| Cells | estimate 50,000, ceiling 100,000 | the patched copy synthesizes to 73,080 standard cells (LANES = 4), 19 memories | 73,877 at 1.052 ns | sign-off |
+| Scan | 16 chains, full scan | 16 chains, shift passes on the final netlist | same | `make own-checks`, `make grade-checks` |
+| Equivalence | proved | patched RTL to the synthesized and final netlists | same | sign-off |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | same | sign-off |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20, the same three survivors | same | sign-off |
-| Bus plan | agrees with the layout | 7 buses, no station, every slack above the grade's floor; routed slack within 10.2 ps below its prediction at worst | every slack above its floor | own bus check |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | same | sign-off |
+| Bus plan | agrees with the layout | 7 buses, no station, every slack above its floor; routed slack at most 20.8 ps below its prediction | every slack above its floor; at most 41.5 ps below | own bus check |
 
 Power is the total of sign-off's power analysis at TT on the workload,
 which runs the clock at the level's period. Of the grade's 167.3 mW,
@@ -94,12 +86,16 @@ on the workload's activity plus the configured estimates of 5, 3 and 2 mW
 an instance (76 mW for the 19 memories), which sign-off adds unscaled. The
 standard cells draw the rest. The drop analysis uses the total, estimates
 included. The activity comes from a simulation without cell delays, so
-glitch power is left out. The grade's standard cells draw 17.14 mW, of
-which 0.019 mW is the hold buffers', and leak 183.7 uW at TT, 152.9 uW of
-it in SLVT cells; release 1.1's drew 15.01 mW and leaked 77.7 uW
-(runs/r23_hold.rst, section 5).
+glitch power is left out. The hold buffers draw 0.018 mW at 850 MHz and
+0.020 mW in the grade.
 
 ## Status
+
+Closed after release 1.3: ECO 2, the page-request queue that could send a
+resolved request with a later generation and overflow, with its two bench
+cases, which fail on release 1.2's RTL (`make queue-cases`); `scan_en`
+timed in the shift mode at both corners; both grades laid out from the
+patched copy and signed off (run R30, runs/r30_eco2.rst).
 
 Closed in release 1.3: the 950 MHz grade with its sign-off level, bus
 plan rows, drop with scaled memory estimates and its own checks
@@ -144,29 +140,34 @@ Open, and stated wherever the figures are given:
 * 3 mutants survive the draw, and 4 the review draw at seed 2;
   runs/r08_mutants.rst, sections 5 and 6, gives each with its reason.
 * The bus plan's tolerance of 50 ps was fitted to the layouts of R17 and
-  R23. The grade's layout is the first it was not fitted to: its largest
-  shortfall below the prediction is 10.2 ps (doc/bus_plan.rst, section 9).
-* The worst hold slack is +4.6 ps at FF in release 1.2, +4.4 ps in
-  release 1.1 and +5.4 ps in the 950 MHz grade, each on a memory's write
-  data, against +10.0 ps in release 1.0. In release 1.2 the routing
-  stage's estimate read that end 9.1 ps better than sign-off, more than
-  the 7.1 ps from which its margin of 9 ps was derived, which explains the
-  thin slack. Derived over the three layouts the routing margin would be
-  12 ps; the released layouts keep 9 ps, and the grade repairs hold once
-  more on the extracted routes (doc/flow.rst, section 9). A parent that
-  times the block flat keeps only these few ps for its own effects.
-* The layout reads the constraints with `scan_en` free, so at 1.052 ns
-  its setup repairs also take the scan enable's paths at the functional
-  period, which sign-off times at 10 ns in shift and holds at 0 in the
-  functional mode. This cost the grade area, not timing.
-* The ECO stage adds gates and buffers but has no step yet that hangs a
-  new register on a leaf of the tree and stitches it into its strip's
-  scan chain; ECO 1 needs none (doc/flow.rst, section 14).
+  R23. In R30 the largest shortfall below the prediction is 20.8 ps at
+  850 MHz and 41.5 ps in the grade. The 850 MHz layout missed the plan
+  predicted from R23's layout on the result bus by 2.6 ps; the plan of
+  both grades was then predicted from R30's tree databases, after that
+  check had been read (doc/bus_plan.rst, sections 5.4 and 9).
+* The worst hold slack is +6.3 ps at FF at 850 MHz, on the input
+  `desc_data[22]` with its external delay at 0, and +5.3 ps in the grade,
+  on the page-request memory's write data. The routing margin derived over
+  three earlier layouts would be 12 ps; the flow keeps 9 ps, and the grade
+  repairs hold once more on the extracted routes (doc/flow.rst, section
+  9). A parent that times the block flat keeps only these few ps for its
+  own effects.
+* The grade's VDD drop in sign-off, 2.96 %, leaves 0.04 points below the
+  3 % limit, with the memories' power estimated.
+* The layout reads the constraints with `scan_en` free at the functional
+  period, so its setup repairs also take the scan enable's paths at
+  1.176 or 1.052 ns, which sign-off times at 10 ns in shift. This costs
+  area, not timing.
+* ECO 2's first bench case does not show a word replaced in the queue,
+  because the resolved request reaches the read stage before its
+  resolution; the second case does. The model matches a request that
+  leaves after its resolution by page and generation, which alias once
+  generations wrap, so there the cases' own checks decide
+  (runs/r30_eco2.rst, section 2).
 * A review of ECO 1 found no design fault and two gaps in the bench
   (doc/design_review.rst, E2 and E3). After release 1.2 the bench gained
   a case that sends the record through the output skid (E2), which fails
-  on a skid that drops the record's fields; the whole sign-off of
-  `tbu_eco1` and of `tbu_950` ran with it in R28. Bits 125:9 of an
+  on a skid that drops the record's fields. Bits 125:9 of an
   invalidate stay zero in the bench, as the interface demands, so a record
   that copied more of the packet is caught only by equivalence (E3).
 
@@ -181,20 +182,20 @@ folder. Every view is rebuilt from the committed files by `make views`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: the three sign-off configurations read; lock, design, the twelve bench runs, the mutant draw and coverage; the LANES check; four bench cases on bad RTL; synthesis through placement with its checks; equivalence of the placed netlist; sign-off's early run; the floorplan check; lock, design and the twelve bench runs of the ECO level; the ECO's bench cases on the frozen RTL and on the eight broken records |
-| `make reset-trace RESET_TRACE_EDGES=N` | The bench's reset test with `rst_n` low for N edges and the reset path of each IOTLB bank printed edge by edge (RTL; N below 3 fails the port rules) |
-| `make final` | Clock tree, routing and the merged GDS |
+| `make test` | The CI test: both sign-off configurations read; lock, design, the twelve bench runs on the patched copy, the mutant draw and coverage; the LANES check; four bench cases on bad copies of the frozen RTL; synthesis through placement with its checks; equivalence of the placed netlist; sign-off's early run; the floorplan check; ECO 1's bench cases on the frozen RTL and on eight broken records; ECO 2's cases on the copy of ECO 1 alone |
+| `make reset-trace RESET_TRACE_EDGES=N` | The frozen bench's reset test with `rst_n` low for N edges and the reset path of each IOTLB bank printed edge by edge (RTL; N below 3 fails the port rules) |
+| `make eco-sources` | The patched copy of the RTL and bench in build/eco2/source, with its design description |
+| `make final` | Synthesis of the patched copy at 1.176 ns, layout, clock tree, routing and the merged GDS |
 | `make views` | Hand-off views in build/views/tbu: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, self-contained SDC at SS and FF, and the pin files of each edge |
 | `make pin-files` | Copies the built pin files to doc/, where sign-off holds them equal to the built ones |
 | `make handoff-check liberty-check port-budgets` | The hand-off constraints in a bare timing session, the timing views against the port budgets, and the time left inside the block per interface |
-| `make eco` | The ECO of `eco/$(ECO)` (default eco1): the patched copy, its synthesis as the equivalence reference, the edits on the final layout and their GDS |
-| `make eco-views eco-checks` | The hand-off views of the ECO's layout in build/eco1/views/tbu, and the project's own checks and the bus prediction on it |
-| `make eco-bench-cases` | The patched bench on the frozen RTL, which must fail at the cache attribute and at the record, and on eight copies of the patched RTL with the record broken, each of which must fail |
+| `make own-checks bus-predict scan-enable` | The project's own checks of the 850 MHz layout, the bus prediction, and the slack of `scan_en` in shift |
+| `make eco-bench-cases queue-cases` | ECO 1's bench on the frozen RTL and on eight broken records, and ECO 2's cases on the copy of ECO 1 alone, each of which must fail |
 | `make grade` | The 950 MHz grade: the patched copy synthesized at 1.052 ns and laid out to the GDS in build/g950 |
-| `make grade-views grade-checks grade-ir grade-classes` | The grade's hand-off views, the project's own checks and the bus prediction on its layout, its drop with the memory estimates as given and scaled by 950/850, and its setup ends by class |
-| `make signoff` | The three levels, `tbu`, `tbu_eco1` and `tbu_950`, from a clean checkout to GDS and the views, then the whole sign-off of each (the released levels one after the other beside the grade's, whose figures go to runs/signoff.csv) and the project's own checks on the three layouts |
-| `make release` | The whole sign-off of the three levels with the release bars, against runs/signoff.csv |
-| `make validate` | Reads the three sign-off configurations without running a check |
+| `make grade-views grade-checks grade-ir grade-classes` | The grade's hand-off views, the project's own checks, the bus prediction and `scan_en` in shift on its layout, its drop with the memory estimates as given and scaled by 950/850, and its setup ends by class |
+| `make signoff` | Both levels, `tbu` and `tbu_950`, from a clean checkout to GDS and the views, then the whole sign-off of both side by side, whose figures go to runs/signoff.csv, and the project's own checks on both layouts |
+| `make release` | The whole sign-off of both levels with the release bars, against runs/signoff.csv |
+| `make validate` | Reads both sign-off configurations without running a check |
 | `make bus-predict` | Each bus's routed slack foretold from the clock tree database, term by term, beside the bus check's last report |
 | `make model` | The protocol model checks (needs the `rumur` package; not in CI) |
 
@@ -208,7 +209,7 @@ folder. Every view is rebuilt from the committed files by `make views`.
 | [doc/flow.rst](doc/flow.rst) | Physical flow: outline, macros, pins, grid, scan, clock tree, routing, views |
 | [doc/bus_plan.rst](doc/bus_plan.rst) | The long buses, planned from the floorplan and as routed |
 | [doc/checks.rst](doc/checks.rst) | The project's own checks |
-| eco/eco1/ | ECO 1: RTL patch, bench and model patch, gate-level edits |
+| eco/eco1/, eco/eco2/ | ECO 1 and ECO 2: RTL patch, bench and model patch; ECO 1's gate-level edits, which run only at tag `release-1.3` |
 | doc/tbu_pins_west.csv, doc/tbu_pins_east.csv, doc/tbu_pins_north.csv, doc/tbu_pins_south.csv | Pin order of each edge, generated by `make views` |
 | [runs/](runs/) | Run table and records |
 | [model/README.rst](model/README.rst) | Protocol models |
