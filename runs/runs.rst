@@ -54,4 +54,5 @@ R30e  final, ECO 2        +48.2       0       +6.0   0         0    21597  73,08
 R30g  final, 950, ECO 2   +17.1       0       +6.4   0         0    21644  73,877  r30_eco2.rst
 R30   whole sign-off, 2   +57.2       0       +6.3             0    21597  73,080  r30_eco2.rst
 R30   sign-off, tbu_950   +42.3       0       +5.3             0    21644  73,877  r30_eco2.rst
+R31   release run, 2      +57.2       0       +6.3             0    21597  73,080  r31_release.rst
 ====  ==================  ==========  ======  =====  ========  ===  =====  ======  ========================

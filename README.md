@@ -35,12 +35,17 @@ paths to every scan multiplexer and clock-gate test enable at 10 ns with
 its 3 ns budget, beside the scan paths; the functional mode holds it at
 0. Interface section 11.3 gives integrators its requirement.
 
-`make signoff` gave SIGNOFF PASS at both levels (run R30,
-runs/r30_eco2.rst), and the project's own checks passed on both layouts
-after the bus plan was predicted again from R30's tree databases. ECO 1's
-gate-level edits (`eco/eco1/edits.tcl`) and the stage that runs them
-(`flow/eco.tcl`) made release 1.2 from release 1.1's routed layout; no
-layout here needs them, so make does not run them, and they run with
+This is release 1.4, tagged `release-1.4`. `make signoff` gave SIGNOFF
+PASS at both levels (run R30, runs/r30_eco2.rst), and the project's own
+checks passed on both layouts after the bus plan was predicted again from
+R30's tree databases. The release run passed at both levels with nothing
+open and every recorded figure equal (run R31, runs/r31_release.rst; the
+grade's level ran again alone after the machine ran out of memory with
+both levels side by side).
+
+ECO 1's gate-level edits (`eco/eco1/edits.tcl`) and the stage that runs
+them (`flow/eco.tcl`) made release 1.2 from release 1.1's routed layout;
+no layout here needs them, so make does not run them, and they run with
 `make eco` at commit 69921f6 (tag `release-1.3`). Releases 1.0 to 1.3
 build from their tags (`release-1.0` to `release-1.3`).
 
@@ -91,7 +96,7 @@ glitch power is left out. The hold buffers draw 0.018 mW at 850 MHz and
 
 ## Status
 
-Closed after release 1.3: ECO 2, the page-request queue that could send a
+Closed in release 1.4: ECO 2, the page-request queue that could send a
 resolved request with a later generation and overflow, with its two bench
 cases, which fail on release 1.2's RTL (`make queue-cases`); `scan_en`
 timed in the shift mode at both corners; both grades laid out from the
