@@ -273,13 +273,15 @@ outstanding until a matching resolution arrives on the descriptor port,
 whether or not it has left the page-request port by then.
 
 Requests leave in the order in which they are queued, and the queue never
-fills. A request that is resolved while it still waits in the queue is not
-sent: the stream's next request takes its place in the order. A request
-that has already been read for the port, which is at most the one in the
-port register and the one behind it, is still sent with the fields that it
-was raised with. Its resolution then matches nothing, unless the stream's
-outstanding request has the same page and generation, and is dropped
-(section 3.3). ``pri_ready`` may stay low for any time.
+fills. A request that is resolved while it still waits in the queue is
+overwritten by the stream's next request, which takes its place in the
+order, if that request is raised before the read for the port takes the
+word. A resolved request that is not overwritten is still sent, as is a
+request that has already been read for the port, which is at most the one
+in the port register and the one behind it. Such a request is sent with
+the fields that it was raised with. Its resolution then matches nothing,
+unless the stream's outstanding request has the same page and generation,
+and is dropped (section 3.3). ``pri_ready`` may stay low for any time.
 
 ============  ==========  ====================================================
 Field         Bits        Meaning

@@ -325,12 +325,14 @@ A register a stream holds whether the stream has an entry in the file, its
 address and its generation. A stream raises a request only when none of its
 own is outstanding, so an entry that it still has in the file was resolved
 before it left. The new request overwrites that entry at its address, and
-the resolved one is never sent; otherwise it is appended. The file holds at
-most one entry a stream, 16 in all, and never fills. The read takes the
-entry's generation into the read stage with the word, so a request that has
-been read for the port leaves with its own generation, also when it was
-resolved meanwhile and the stream has raised another. An entry is not
-overwritten in the cycle in which the read takes it.
+the overwritten one is never sent; otherwise it is appended. The queue is
+not told of resolutions, so a resolved entry that no request overwrites is
+read and sent with its own fields. The file holds at most one entry a
+stream, 16 in all, and never fills. The read takes the entry's generation
+into the read stage with the word, so a request that has been read for the
+port leaves with its own generation, also when it was resolved meanwhile
+and the stream has raised another. An entry is not overwritten in the cycle
+in which the read takes it.
 
 5. Memories
 ===========

@@ -22,8 +22,9 @@ The design is the frozen RTL with two ECOs, applied as patches to a copy
   and 4).
 * ECO 2: the page-request queue holds at most one request a stream. A
   stream's new request takes the place of its resolved request that still
-  waits in the queue, and a request already read for the port leaves with
-  the generation that it was raised with (interface specification,
+  waits in the queue. A resolved request that no new request overwrites,
+  and a request already read for the port, leave with the fields and
+  generation that they were raised with (interface specification,
   section 7; specification, section 4.8).
 
 Both grades are laid out from that copy from synthesis on, in one slot:
